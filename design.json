@@ -23,7 +23,19 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=early_close",
+      "+test=config",
+      "+test=backpressure",
+      "+test=last_slot_fail",
+      "+test=zero_energy",
+      "+test=steady2",
+      "+test=reset",
+      "+test=malformed",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/che_model.py",
