@@ -189,21 +189,21 @@ module che_tb;
       random_state = 32'h1;
     end
 
-    case (test_name)
-      "workload": figures_required = 1'b1;
-      "early_close": every_latency = 1'b1;
-      "backpressure": begin
-        ready_mode = READY_STALLS;
-        idle_noise = 1'b1;
-      end
-      "reset": reset_test = 1'b1;
-      "random": begin
-        ready_mode = READY_RANDOM;
-        random_gaps = 1'b1;
-        idle_noise = 1'b1;
-      end
-      default: ;
-    endcase
+    // Icarus takes the first item of a case on a string, so the settings use if and ==
+    if (test_name == "workload") begin
+      figures_required = 1'b1;
+    end else if (test_name == "early_close") begin
+      every_latency = 1'b1;
+    end else if (test_name == "backpressure") begin
+      ready_mode = READY_STALLS;
+      idle_noise = 1'b1;
+    end else if (test_name == "reset") begin
+      reset_test = 1'b1;
+    end else if (test_name == "random") begin
+      ready_mode = READY_RANDOM;
+      random_gaps = 1'b1;
+      idle_noise = 1'b1;
+    end
 
     in_file = {"tests/cases/", test_name, ".in.hex"};
     out_file = {"tests/cases/", test_name, ".out.hex"};
