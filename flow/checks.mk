@@ -1,0 +1,41 @@
+# Checks on the placed design, with the flow's settings
+
+.PHONY: check-place check-floorplan test-check-floorplan placement-picture
+
+# Placement gate, once for each mode
+check-place:
+	@status=0; \
+	for mode in func shift; do \
+	  CHECK_SDC=$(PROJECT_DIR)/constraints/$$mode.sdc $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/check_place.tcl \
+	    2>&1 | tee $(LOG_DIR)/3_9_check_place_$$mode.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; \
+	exit $$status
+
+# Floorplan and scan targets on the placed design, with the starting utilization from the floorplan
+check-floorplan:
+	CHECK_DESIGN=$(RESULTS_DIR)/3_3_place_gp.odb CHECK_FLOORPLAN=$(RESULTS_DIR)/2_floorplan.odb \
+	  $(OPENROAD_CMD) -no_splash $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+# A floorplan with a rotated bank, an ingress pin on the north edge, an open seam and a plain flop, checked
+# with signals allowed up to M8: the check must fail, once for each of these misses.
+FLOORPLAN_MISSES := "is R90" "s_axis_tdata[0] is on the north edge" "no placement blockage covers the seam" \
+  "MAX_ROUTING_LAYER is M8" "is a DFFHQNx1_ASAP7_75t_L"
+
+test-check-floorplan:
+	@mkdir -p $(LOG_DIR); \
+	CHECK_DESIGN=$(PROJECT_DIR)/tests/cases/floorplan_misses.def MAX_ROUTING_LAYER=M8 \
+	  $(OPENROAD_CMD) -no_splash $(PROJECT_DIR)/scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan_misses.log 2>&1; \
+	status=$$?; grep -E "^(FAIL|Floorplan check)" $(LOG_DIR)/check_floorplan_misses.log; \
+	if [ $$status -eq 0 ]; then echo "test-check-floorplan: the check passed a floorplan with misses"; exit 1; fi; \
+	for miss in $(FLOORPLAN_MISSES); do \
+	  grep -qF "$$miss" $(LOG_DIR)/check_floorplan_misses.log || { echo "test-check-floorplan: missed: $$miss"; exit 1; }; \
+	done; \
+	echo "test-check-floorplan: the check failed on every miss, as it must"
+
+# Placement picture
+# Cells are drawn only at about 0.25 um a pixel, so the picture is taken large and then reduced.
+placement-picture:
+	PICTURE_DESIGN=$(RESULTS_DIR)/3_3_place_gp.odb PICTURE_FILE=$(OBJECTS_DIR)/placement.png \
+	  $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/picture.tcl
+	magick $(OBJECTS_DIR)/placement.png -resize 1000x -colors 8 -strip $(PROJECT_DIR)/doc/placement.png

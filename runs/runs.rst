@@ -1,0 +1,48 @@
+Runs
+====
+
+Every run is at the slow corner, on 8 threads, with the settings of ``flow/config.mk`` as committed with
+the run's record. Before the clock tree the clocks are ideal and the parasitics are the placer's
+estimate. WNS and TNS are given in the flow's view, where ``scan_en`` is free and its paths to the SE pins
+dominate, and in the functional view, where ``scan_en`` is held low as sign-off holds it. Hold is the
+worst functional hold slack. Overflow is the placer's share of routing tiles over capacity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cells after synthesis
+     - stage reached
+     - WNS flow / functional (ps)
+     - TNS flow / functional (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2), core (um)
+   * - :doc:`place_1`
+     - 92,724
+     - global placement
+     - -109.31 / +5.98
+     - -276,416 / 0
+     - -16.87
+     - 0.32%
+     - not routed
+     - 18,346, 399.6 x 99.9
+   * - :doc:`place_2`
+     - 87,780
+     - global placement
+     - -94.07 / -66.27
+     - -139,498 / -2,888
+     - -16.63
+     - 0.28%
+     - not routed
+     - 17,778, 392.04 x 98.01
+   * - :doc:`place_2`
+     - 87,780
+     - detailed placement
+     - -95.42 / -64.07
+     - -143,973 / -2,826
+     - -16.55
+     - 0.28%
+     - not routed
+     - 17,779, 392.04 x 98.01
