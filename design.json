@@ -34,7 +34,8 @@
       "+test=reset",
       "+test=malformed",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=extremes"
     ]
   },
   "spec": "doc/plan.rst",

@@ -600,6 +600,8 @@ steady2            eight 2-slot bundles back to back
 reset              a plain multi-bundle stream for reset runs
 malformed          every malformed slot kind, wrong-length and invalid-L packets, stray beats
 random             a seeded mix of all of the above with idle gaps
+extremes           8-slot bundles with a full-range table and its complement, half- and quarter-turn drifts,
+                   correlations on the vectoring-shift boundaries, continuity tests on their margin
 =================  ========================================================================================
 
 ``NAME.in.hex`` and ``NAME.out.hex`` start with one comment line, then the beat count in hex, then one beat per

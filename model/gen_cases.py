@@ -74,6 +74,148 @@ def comb_slot(generator, parity, amplitude=3000):
             for k in range(model.SLOT_ESTIMATES)]
 
 
+# slots with a chosen correlation
+
+MAXIMUM_ESTIMATE = 32767
+
+# Each designed slot carries two handle estimates, (scale, 0) and (1, 0), which let the next slot set its
+# correlation with this one exactly. Slots alternate between two handle positions.
+HANDLES = ((96, 97), (352, 353))
+
+
+def handle_scale(rms):
+    return max(1, min(MAXIMUM_ESTIMATE, round(4 * rms)))
+
+
+def slot_rms(estimates):
+    return math.sqrt(model.slot_energy(estimates) / (2 * model.SLOT_ESTIMATES))
+
+
+def designed_slot(generator, previous, parity, target, spread):
+    """A slot whose correlation (Cr, Ci) with previous is exactly target, plus uniform noise of rms spread.
+
+    previous must carry the handles of position 1 - parity, and the new slot carries those of position parity.
+    """
+    coarse_index, fine_index = HANDLES[1 - parity]
+    own_coarse, own_fine = HANDLES[parity]
+    scale = previous[coarse_index][0]
+    if previous[coarse_index][1] != 0 or previous[fine_index] != (1, 0):
+        raise ValueError("previous slot has no handles")
+    others = [k for k in range(model.SLOT_ESTIMATES) if k not in (coarse_index, fine_index, own_coarse, own_fine)]
+    previous_energy = sum(abs(complex(*previous[k])) ** 2 for k in others)
+    wanted = complex(*target)
+    direct = abs(wanted) / previous_energy * slot_rms(previous)
+    for _ in range(50):
+        width = math.sqrt(3) * spread
+        estimates = [(0, 0)] * model.SLOT_ESTIMATES
+        estimates[own_coarse] = (handle_scale(math.hypot(direct, spread)), 0)
+        estimates[own_fine] = (1, 0)
+        noise = {k: complex(generator.uniform(-width, width), generator.uniform(-width, width)) for k in others}
+        known = sum(complex(*estimates[k]) * complex(*previous[k]).conjugate() for k in (own_coarse, own_fine))
+        known += sum(noise[k] * complex(*previous[k]).conjugate() for k in others)
+        factor = (wanted - known) / previous_energy
+        clipped = False
+        for k in others:
+            value = factor * complex(*previous[k]) + noise[k]
+            estimates[k] = (round(value.real), round(value.imag))
+            clipped = clipped or max(abs(v) for v in estimates[k]) > MAXIMUM_ESTIMATE
+        cr, ci = model.correlate(estimates, previous)
+        remainder = (target[0] - cr, target[1] - ci)
+        coarse = tuple(round(value / scale) for value in remainder)
+        fine = tuple(value - scale * step for value, step in zip(remainder, coarse))
+        if clipped or max(abs(value) for value in coarse + fine) > MAXIMUM_ESTIMATE:
+            spread = 0.7 * spread
+            continue
+        estimates[coarse_index] = coarse
+        estimates[fine_index] = fine
+        if model.correlate(estimates, previous) != tuple(target):
+            raise AssertionError("designed correlation missed")
+        return estimates
+    raise ValueError(f"no slot reaches correlation {target}")
+
+
+def reference_slot(generator, parity, rms, flat=False):
+    """Uniform estimates of the given rms, or estimates of exactly that size with random signs when flat."""
+    if flat:
+        level = round(rms)
+        estimates = [(generator.choice((-level, level)), generator.choice((-level, level)))
+                     for _ in range(model.SLOT_ESTIMATES)]
+    else:
+        width = math.sqrt(3) * rms
+        estimates = [(clamp16(round(generator.uniform(-width, width))), clamp16(round(generator.uniform(-width, width))))
+                     for _ in range(model.SLOT_ESTIMATES)]
+    coarse_index, fine_index = HANDLES[parity]
+    estimates[coarse_index] = (handle_scale(rms), 0)
+    estimates[fine_index] = (1, 0)
+    return estimates
+
+
+def vector_angle_shifted(cr, ci, shift):
+    """The vectoring CORDIC of the model with its input shift forced."""
+    x = cr >> shift
+    y = ci >> shift
+    z = 0
+    if x < 0:
+        x, y, z = -x, -y, model.HALF_TURN
+    for i, angle in enumerate(model.ATAN_TABLE):
+        if y >= 0:
+            x, y, z = x + (y >> i), y - (x >> i), z + angle
+        else:
+            x, y, z = x - (y >> i), y + (x >> i), z - angle
+    return model.to_signed((z + 8) >> 4, 16)
+
+
+def shift_sensitive(generator, fixed, limit, real_axis):
+    """A second component, below limit, whose angle changes when the vectoring shift is one off either way."""
+    first_choice = None
+    for _ in range(4000):
+        other = generator.randint(-limit, limit)
+        cr, ci = (fixed, other) if real_axis else (other, fixed)
+        shift = max(0, (abs(cr) | abs(ci)).bit_length() - 20)
+        angle = vector_angle_shifted(cr, ci, shift)
+        wider = angle != vector_angle_shifted(cr, ci, shift + 1)
+        narrower = shift == 0 or angle != vector_angle_shifted(cr, ci, shift - 1)
+        if wider and narrower:
+            return other
+        if wider and first_choice is None:
+            first_choice = other
+    if first_choice is None:
+        raise ValueError(f"no shift-sensitive partner for {fixed}")
+    return first_choice
+
+
+def tightest_threshold(current, previous):
+    """The largest T at which current passes its continuity test against previous."""
+    energy = model.slot_energy(current)
+    energy_previous = model.slot_energy(previous)
+    cr, ci = model.correlate(current, previous)
+    shift = max(0, (energy | energy_previous).bit_length() - 16)
+    magnitude = ((cr >> shift) ** 2 + (ci >> shift) ** 2) << 32
+    product = (energy >> shift) * (energy_previous >> shift)
+    if product == 0:
+        raise ValueError("zero energy after the shift")
+    level = min(65535, math.isqrt(magnitude // product))
+    while level < 65535 and model.continuity_pass(level + 1, energy, energy_previous, cr, ci):
+        level += 1
+    while level > 1 and not model.continuity_pass(level, energy, energy_previous, cr, ci):
+        level -= 1
+    return level
+
+
+def angle_correlation(generator, delta, magnitude):
+    """A correlation of about the given magnitude whose vectoring angle is exactly delta."""
+    for _ in range(1000):
+        turn = (delta + generator.uniform(-0.5, 0.5)) / 65536
+        value = magnitude * cmath.exp(2j * math.pi * turn)
+        target = (round(value.real), round(value.imag))
+        if model.vector_angle(*target) == delta:
+            return target
+    raise ValueError(f"no correlation with angle {delta}")
+
+
+def complement_table(table):
+    return [[-1 - value for value in row] for row in table]
+
 # Wiener tables
 
 def wiener_table(correlation, noise_ratio):
@@ -429,6 +571,77 @@ def case_random():
     return stream
 
 
+def boundary_targets(generator):
+    """Correlations on the power-of-two boundaries of the vectoring shift.
+
+    The fixed component is negative, so forming its magnitude carries through every bit below its lowest one,
+    and the other component is chosen so that the angle changes when the shift is one off.
+    """
+    targets = []
+    for bits in range(19, 39):
+        long_run = -(1 << bits)
+        split_run = -(3 << (bits - 1))
+        fixed_values = ((split_run, True), (long_run, False)) if bits % 2 else ((long_run, True), (split_run, False))
+        for fixed, real_axis in fixed_values:
+            limit = (1 << (abs(fixed).bit_length() - 2)) - 1
+            other = shift_sensitive(generator, fixed, limit, real_axis)
+            targets.append((fixed, other) if real_axis else (other, fixed))
+    return targets
+
+
+def correlated_pair(generator, target, level=None):
+    """A reference slot and a slot correlated with it by exactly target, both of about the same rms."""
+    size = abs(complex(*target))
+    rms = level or min(30000.0, max(24.0, math.sqrt(size / 512)))
+    flat = rms > 15000
+    reference = reference_slot(generator, 0, rms, flat)
+    spread = 0.05 * rms if flat else 0.5 * rms
+    return reference, designed_slot(generator, reference, 1, target, spread)
+
+
+def case_extremes():
+    generator = random.Random(1111)
+    stream = Stream()
+
+    # full-range tables and their complements in 8-slot bundles, with fast drifts
+    table = random_table(generator)
+    stream.config(8, threshold(0.8), table)
+    stream.slots(Channel(generator, amplitude=1500, drift=0.37, noise=20), 8)
+    stream.config(8, threshold(0.8), complement_table(table))
+    stream.slots(Channel(generator, amplitude=1500, drift=-0.41, noise=20), 8)
+
+    # half-turn and quarter-turn drifts against the most negative weight, and a rotation at its clamp
+    table = random_table(generator)
+    table[0][1] = -2048
+    table[1][0] = -2048
+    stream.config(2, 0, table)
+    for delta in (-32768, 16384, -16384, -28093):
+        reference, current = correlated_pair(generator, angle_correlation(generator, delta, 1 << 30))
+        stream.slot(reference)
+        stream.slot(current)
+
+    # correlation magnitudes on the vectoring shift boundaries
+    stream.config(2, 0, wiener_table(0.9, 0.2))
+    for target in boundary_targets(generator):
+        reference, current = correlated_pair(generator, target)
+        stream.slot(reference)
+        stream.slot(current)
+
+    # continuity tests on their margin, with energies just below each power of two up to full scale
+    for bits in range(17, 41):
+        rms = math.sqrt(0.87 * (1 << bits) / (2 * model.SLOT_ESTIMATES))
+        turn = generator.uniform(-0.5, 0.5)
+        value = 0.65 * (1 << bits) * cmath.exp(2j * math.pi * turn)
+        reference, current = correlated_pair(generator, (round(value.real), round(value.imag)), rms)
+        level = tightest_threshold(current, reference)
+        if bits % 2 and level < 65535:
+            level += 1
+        stream.config(2, level, random_table(generator, 1024))
+        stream.slot(reference)
+        stream.slot(current)
+    return stream
+
+
 CASES = {
     "workload": case_workload,
     "early_close": case_early_close,
@@ -440,6 +653,7 @@ CASES = {
     "reset": case_reset,
     "malformed": case_malformed,
     "random": case_random,
+    "extremes": case_extremes,
 }
 
 

@@ -18,7 +18,9 @@ module che_tb;
   localparam int DRAIN_RESET_BEATS = 300;
   localparam longint FOLD_RESET_DELAY = 40;
   localparam int CONFIG_RESET_BEATS = 5;
-  localparam int RESET_POINTS = 4;
+  localparam int PULSE_RESET_BEATS = 200;
+  localparam int PULSE_RESET_POINT = 4;
+  localparam int RESET_POINTS = 5;
 
   typedef enum int {
     READY_ALWAYS,
@@ -85,6 +87,7 @@ module che_tb;
   int slot_reset_sent = -1;
   int config_reset_sent = -1;
   int drain_reset_received = -1;
+  int pulse_reset_received = -1;
   int reset_bundle = 0;
   int reset_phase = 0;
   longint fold_reset_edge = -1;
@@ -262,10 +265,13 @@ module che_tb;
       end
       reset_bundle = bundle_count / 2;
       firsts_out = 0;
-      for (int i = 1; i <= out_count && drain_reset_received < 0; i++) begin
+      for (int i = 1; i <= out_count; i++) begin
         if (out_beats[i][35]) begin
           if (firsts_out == reset_bundle) begin
             drain_reset_received = i - 1 + DRAIN_RESET_BEATS;
+          end
+          if (firsts_out == bundle_count - 1) begin
+            pulse_reset_received = i - 1 + PULSE_RESET_BEATS;
           end
           firsts_out++;
         end
@@ -278,6 +284,9 @@ module che_tb;
       end
       if (drain_reset_received < 0 || drain_reset_received > out_count) begin
         abort("reset case has no drain to reset in");
+      end
+      if (pulse_reset_received < 0 || pulse_reset_received >= out_count || out_beats[pulse_reset_received + 1][33]) begin
+        abort("reset case has no estimates to send during the one-cycle reset");
       end
     end
 
@@ -517,7 +526,8 @@ module che_tb;
       0: return in_sent == slot_reset_sent;
       1: return out_received == drain_reset_received;
       2: return fold_reset_edge == cycle;
-      default: return in_sent == config_reset_sent;
+      3: return in_sent == config_reset_sent;
+      default: return out_received == pulse_reset_received;
     endcase
   endfunction
 
@@ -601,11 +611,13 @@ module che_tb;
       end
 
       // Reset control
+      // The last reset point samples core_rst_n low at one edge only, while egress has estimates to send, so the
+      // ports must stay quiet on the later reset stages alone.
       if (reset_point()) begin
         $display("bench: reset %0d of %0d at cycle %0d (%0d input, %0d output beats)",
                  reset_phase + 1, RESET_POINTS, cycle, in_sent, out_received);
+        release_edge = cycle + (reset_phase == PULSE_RESET_POINT ? 1 : RESET_HOLD_CYCLES);
         reset_phase = reset_phase + 1;
-        release_edge = cycle + RESET_HOLD_CYCLES;
         core_rst_n <= 1'b0;
       end else if (cycle == release_edge) begin
         core_rst_n <= 1'b1;
