@@ -1,8 +1,8 @@
-// Accumulates the measured phase of each slot of the open bundle and fits a common phase and a linear
-// drift when the bundle closes. The fit forms the sums P and Q, then the numerators Nd and Nc, and
-// multiplies each by the reciprocal of the determinant in four steps of eight multiplier bits, drift first
-// so that the weight generator can start, common phase after. Each closed bundle then leaves an entry in a
-// two-entry record that egress reads for its report.
+// Accumulates the measured phase of each slot of the open bundle, with the sums P and Q, and fits a common
+// phase and a linear drift when the bundle closes. Each result is one product X1*K1 + X2*K2 + C, in which X1
+// and X2 are P and Q made positive by an offset and K1, K2 and C are constants of the bundle length. The product
+// takes four bits of K1 and K2 a cycle, drift first so that the weight generator can start, and each closed
+// bundle then leaves an entry in a two-entry record that egress reads for its report.
 module che_drift_fit (
   input  logic         clk,
   input  logic         rst,
@@ -28,21 +28,64 @@ module che_drift_fit (
   input  logic         rec_pop
 );
 
-  localparam int ROWS = 14;
-  localparam int WIDTH = 40;
+  localparam int ROWS = 11;
+  localparam int WIDTH = 30;
+  localparam int WINDOW = WIDTH - 4;
 
-  // Offsets that keep the numerators positive; they come back out as 8*Rd and 32*Rc after the shift by 24
-  localparam logic [WIDTH-1:0] DRIFT_BIAS = 40'd1 << 27;
-  localparam logic [WIDTH-1:0] COMMON_BIAS = 40'd1 << 29;
+  // Fit steps after the close: first digits at 0, drift nibbles at 1 to 8, common-phase nibbles at 9 to 16
+  localparam logic [4:0] STEP_DRIFT_RESULT = 5'd9;
+  localparam logic [4:0] STEP_COMMON_RESULT = 5'd17;
 
-  // Fit steps after the close
-  localparam logic [3:0] STEP_DRIFT_ROWS = 4'd2;
-  localparam logic [3:0] STEP_COMMON_ROWS = 4'd3;
-  localparam logic [3:0] STEP_DRIFT_MULTIPLY = 4'd4;
-  localparam logic [3:0] STEP_COMMON_NUMERATOR = 4'd7;
-  localparam logic [3:0] STEP_COMMON_MULTIPLY = 4'd8;
-  localparam logic [3:0] STEP_DRIFT_RESULT = 4'd8;
-  localparam logic [3:0] STEP_COMMON_RESULT = 4'd12;
+  // Rd = round(2^28/D) and Rc = round(2^24/D), D = L*S2 - S1^2
+  function automatic longint drift_reciprocal(input int length);
+    case (length)
+      2: return 268435456;
+      3: return 44739243;
+      4: return 13421773;
+      5: return 5368709;
+      6: return 2556528;
+      7: return 1369569;
+      8: return 798915;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic longint common_reciprocal(input int length);
+    case (length)
+      2: return 16777216;
+      3: return 2796203;
+      4: return 838861;
+      5: return 335544;
+      6: return 159783;
+      7: return 85598;
+      8: return 49932;
+      default: return 0;
+    endcase
+  endfunction
+
+  // {K1, K2, C} for one length. The drift takes X1 = Q + 2^23 and X2 = 2^21 - 1 - P with K1 = L*Rd and
+  // K2 = S1*Rd, which gives Nd*Rd plus an offset. The common phase takes X1 = P + 2^21 and X2 = 2^23 - 1 - Q
+  // with K1 = S2*Rc and K2 = S1*Rc. C takes the offset back out and adds the rounding half, modulo 2^45, which
+  // leaves bits 24 to 44 of the sum exact. A bundle of one slot gets zero weights and so zero results.
+  function automatic logic [111:0] product_constants(input int length, input logic common);
+    longint sum_s;
+    longint sum_s2;
+    longint first;
+    longint second;
+    longint offset;
+    sum_s = length * (length - 1) / 2;
+    sum_s2 = (length - 1) * length * (2 * length - 1) / 6;
+    if (common) begin
+      first = sum_s2 * common_reciprocal(length);
+      second = sum_s * common_reciprocal(length);
+      offset = (longint'(1) << 21) * first + ((longint'(1) << 23) - 1) * second;
+    end else begin
+      first = length * drift_reciprocal(length);
+      second = sum_s * drift_reciprocal(length);
+      offset = (longint'(1) << 23) * first + ((longint'(1) << 21) - 1) * second;
+    end
+    return {32'(first), 32'(second), 48'((longint'(1) << 23) - offset)};
+  endfunction
 
   // Carry-save reduction of the first count rows to two
   function automatic logic [1:0][WIDTH-1:0] reduce_rows(input logic [ROWS-1:0][WIDTH-1:0] rows, input int count);
@@ -71,88 +114,62 @@ module che_drift_fit (
     return {work[1], work[0]};
   endfunction
 
-  // Parallel-prefix adder
-  function automatic logic [WIDTH-1:0] add_prefix(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b);
-    logic [WIDTH-1:0] group_generate;
-    logic [WIDTH-1:0] group_propagate;
-    logic [WIDTH-1:0] next_generate;
-    logic [WIDTH-1:0] next_propagate;
-    group_generate = a & b;
-    group_propagate = a ^ b;
-    for (int span = 1; span < WIDTH; span = span * 2) begin
-      next_generate = group_generate;
-      next_propagate = group_propagate;
-      for (int k = span; k < WIDTH; k++) begin
-        next_generate[k] = group_generate[k] | (group_propagate[k] & group_generate[k - span]);
-        next_propagate[k] = group_propagate[k] & group_propagate[k - span];
-      end
-      group_generate = next_generate;
-      group_propagate = next_propagate;
-    end
-    return a ^ b ^ {group_generate[WIDTH-2:0], 1'b0};
-  endfunction
-
   // Phases of the open bundle, p_0 = 0
   logic             slot_taken;
   logic [2:0]       slot_taken_index;
   logic [15:0]      slot_taken_delta;
-  logic [6:0][19:0] phase;
   logic [19:0]      previous_phase;
   logic [19:0]      next_phase;
+  logic [19:0]      last_phase;
+  logic [6:0][15:0] phase;
+
+  // Sums of the open bundle, one cycle behind the phases
+  logic             sum_update;
+  logic [2:0]       sum_index;
+  logic [21:0]      sum_p;
+  logic [23:0]      sum_q;
+  logic [21:0]      last_phase_p;
+  logic [23:0]      last_phase_q;
+  logic [ROWS-1:0][WIDTH-1:0] sum_q_rows;
+  logic [1:0][WIDTH-1:0]      sum_q_pair;
+  logic [21:0]      sum_p_next;
+  logic [23:0]      sum_q_next;
 
   // Fit control
   logic             fit_busy;
-  logic [3:0]       step;
-  logic             common_phase;
-  logic             multiply_start;
-  logic [1:0]       multiply_index;
+  logic [4:0]       step;
   logic [3:0]       work_len;
   logic [2:0]       work_base;
   logic [1:0]       work_reason;
   logic             work_flag0;
 
-  // Per-length constants
-  logic [4:0]       sum_s;
-  logic [7:0]       sum_s2;
-  logic [2:0]       sum_s_ones;
-  logic [28:0]      drift_reciprocal;
-  logic [24:0]      common_reciprocal;
-  logic [31:0]      reciprocal;
-  logic [7:0]       reciprocal_byte;
+  // Constants of the bundle length
+  logic [111:0]     drift_table [1:8];
+  logic [111:0]     common_table [1:8];
+  logic [111:0]     next_constants;
+  logic [111:0]     result_constants;
 
-  // Sums and numerators
-  logic [6:0][19:0]             masked_phase;
-  logic [ROWS-1:0][WIDTH-1:0]   sum_p_rows;
-  logic [ROWS-1:0][WIDTH-1:0]   sum_q_rows;
-  logic [1:0][WIDTH-1:0]        sum_p_pair;
-  logic [1:0][WIDTH-1:0]        sum_q_pair;
-  logic [WIDTH-1:0]             sum_p_wide;
-  logic [WIDTH-1:0]             sum_q_wide;
-  logic [23:0]                  sum_p;
-  logic [23:0]                  sum_q;
-  logic [23:0]                  scaled_sum;
-  logic [23:0]                  subtracted_sum;
-  logic [7:0]                   scale;
-  logic [ROWS-1:0][WIDTH-1:0]   numerator_rows;
-  logic [1:0][WIDTH-1:0]        numerator_tree;
-  logic [1:0][29:0]             numerator_pair;
-  logic [WIDTH-1:0]             numerator_wide;
-  logic [29:0]                  numerator;
+  // Serial product: nibbles of K1, K2 and C, operands, window in carry-save form plus a carry
+  logic [3:0]       first_digit;
+  logic [3:0]       second_digit;
+  logic [3:0]       offset_digit;
+  logic             common_step;
+  logic             restart;
+  logic [23:0]      first_operand;
+  logic [23:0]      second_operand;
+  logic [ROWS-1:0][WIDTH-1:0] step_rows;
+  logic [1:0][WIDTH-1:0]      step_pair;
+  logic [4:0]       step_low;
+  logic [1:0][WINDOW-1:0] window;
+  logic             window_carry;
+  logic [7:0]       low_bits;
 
-  // Multiplication by a reciprocal: window in carry-save form plus a carry, and the last byte out
-  logic [ROWS-1:0][WIDTH-1:0]   step_rows;
-  logic [1:0][WIDTH-1:0]        step_pair;
-  logic [8:0]                   step_low;
-  logic [1:0][30:0]             window;
-  logic                         window_carry;
-  logic [7:0]                   byte_out;
-
-  // Results
-  logic [ROWS-1:0][WIDTH-1:0]   final_rows;
-  logic [1:0][WIDTH-1:0]        final_pair;
-  logic [WIDTH-1:0]             final_sum;
-  logic [20:0]                  result_d20;
-  logic [15:0]                  result_c16;
+  // Results: after the last nibble, bits 24 to 31 of the sum are in low_bits and bits 32 and up in the window
+  logic [ROWS-1:0][WIDTH-1:0] result_rows;
+  logic [1:0][WIDTH-1:0]      result_pair;
+  logic [12:0]      result_high;
+  logic [20:0]      result_d20;
+  logic [15:0]      result_c16;
 
   // Record: entry 0 is the head
   logic [1:0]       record_count;
@@ -167,26 +184,56 @@ module che_drift_fit (
   logic [20:0]      entry1_d20;
   logic [111:0]     entry1_phase;
 
+  // Slots of the open bundle, for the assertion on close_count only
+  logic [3:0]       bundle_slots;
+
   // Phase accumulation, one cycle after the slot result
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_taken <= 1'b0;
+      sum_update <= 1'b0;
     end else begin
       slot_taken <= slot_valid & (slot_index != 3'd0);
+      sum_update <= slot_taken;
     end
   end
 
   always_ff @(posedge clk) begin
     slot_taken_index <= slot_index;
     slot_taken_delta <= slot_delta;
+    sum_index <= slot_taken_index;
   end
 
-  assign previous_phase = (slot_taken_index == 3'd1) ? 20'd0 : phase[slot_taken_index - 3'd2];
-  assign next_phase = previous_phase + {{4{slot_taken_delta[15]}}, slot_taken_delta};
+  assign previous_phase = (slot_taken_index == 3'd1) ? 20'd0 : last_phase;
+  assign next_phase = previous_phase + 20'($signed(slot_taken_delta));
 
   always_ff @(posedge clk) begin
     if (slot_taken) begin
-      phase[slot_taken_index - 3'd1] <= next_phase;
+      last_phase <= next_phase;
+      phase[slot_taken_index - 3'd1] <= next_phase[15:0];
+    end
+  end
+
+  // P += p_s and Q += s*p_s, restarted by slot 1
+  assign last_phase_p = 22'($signed(last_phase));
+  assign last_phase_q = 24'($signed(last_phase));
+
+  always_comb begin
+    sum_q_rows = '0;
+    sum_q_rows[0] = (sum_index == 3'd1) ? '0 : WIDTH'(sum_q);
+    for (int b = 0; b < 3; b++) begin
+      sum_q_rows[1 + b] = sum_index[b] ? (WIDTH'(last_phase_q) << b) : '0;
+    end
+  end
+
+  assign sum_q_pair = reduce_rows(sum_q_rows, 4);
+  assign sum_p_next = ((sum_index == 3'd1) ? 22'd0 : sum_p) + last_phase_p;
+  assign sum_q_next = sum_q_pair[0][23:0] + sum_q_pair[1][23:0];
+
+  always_ff @(posedge clk) begin
+    if (sum_update) begin
+      sum_p <= sum_p_next;
+      sum_q <= sum_q_next;
     end
   end
 
@@ -194,15 +241,15 @@ module che_drift_fit (
   always_ff @(posedge clk) begin
     if (rst) begin
       fit_busy <= 1'b0;
-      step <= 4'd0;
+      step <= 5'd0;
       fit_valid <= 1'b0;
       record_push <= 1'b0;
     end else begin
       if (close_valid) begin
         fit_busy <= 1'b1;
-        step <= 4'd1;
+        step <= 5'd0;
       end else if (fit_busy) begin
-        step <= step + 4'd1;
+        step <= step + 5'd1;
         if (step == STEP_COMMON_RESULT) begin
           fit_busy <= 1'b0;
         end
@@ -221,176 +268,88 @@ module che_drift_fit (
     end
   end
 
-  // S1 = L(L-1)/2, S2 = (L-1)L(2L-1)/6, Rd = round(2^28/D), Rc = round(2^24/D), D = L*S2 - S1^2
-  always_comb begin
-    case (work_len)
-      4'd2: begin
-        sum_s = 5'd1;
-        sum_s2 = 8'd1;
-        drift_reciprocal = 29'd268435456;
-        common_reciprocal = 25'd16777216;
-      end
-      4'd3: begin
-        sum_s = 5'd3;
-        sum_s2 = 8'd5;
-        drift_reciprocal = 29'd44739243;
-        common_reciprocal = 25'd2796203;
-      end
-      4'd4: begin
-        sum_s = 5'd6;
-        sum_s2 = 8'd14;
-        drift_reciprocal = 29'd13421773;
-        common_reciprocal = 25'd838861;
-      end
-      4'd5: begin
-        sum_s = 5'd10;
-        sum_s2 = 8'd30;
-        drift_reciprocal = 29'd5368709;
-        common_reciprocal = 25'd335544;
-      end
-      4'd6: begin
-        sum_s = 5'd15;
-        sum_s2 = 8'd55;
-        drift_reciprocal = 29'd2556528;
-        common_reciprocal = 25'd159783;
-      end
-      4'd7: begin
-        sum_s = 5'd21;
-        sum_s2 = 8'd91;
-        drift_reciprocal = 29'd1369569;
-        common_reciprocal = 25'd85598;
-      end
-      4'd8: begin
-        sum_s = 5'd28;
-        sum_s2 = 8'd140;
-        drift_reciprocal = 29'd798915;
-        common_reciprocal = 25'd49932;
-      end
-      default: begin
-        sum_s = 5'd0;
-        sum_s2 = 8'd0;
-        drift_reciprocal = 29'd0;
-        common_reciprocal = 25'd0;
-      end
-    endcase
+  // Constant tables
+  for (genvar length = 1; length <= 8; length++) begin : length_constants
+    localparam logic [111:0] DRIFT = product_constants(length, 1'b0);
+    localparam logic [111:0] COMMON = product_constants(length, 1'b1);
+    assign drift_table[length] = DRIFT;
+    assign common_table[length] = COMMON;
   end
 
-  assign sum_s_ones = 3'(sum_s[0]) + 3'(sum_s[1]) + 3'(sum_s[2]) + 3'(sum_s[3]) + 3'(sum_s[4]);
-
-  // P = sum of p_s and Q = sum of s*p_s over the slots of the bundle
+  // Digits of the next step: nibble step[2:0] of the drift or, from step 8, of the common phase
   always_comb begin
-    for (int s = 1; s < 8; s++) begin
-      masked_phase[s-1] = (4'(s) < work_len) ? phase[s-1] : 20'd0;
+    next_constants = drift_table[1];
+    result_constants = drift_table[1];
+    for (int length = 2; length <= 8; length++) begin
+      if (work_len == 4'(length)) begin
+        next_constants = step[3] ? common_table[length] : drift_table[length];
+        result_constants = step[4] ? common_table[length] : drift_table[length];
+      end
     end
   end
 
-  always_comb begin
-    sum_p_rows = '0;
-    sum_q_rows = '0;
-    for (int s = 1; s < 8; s++) begin
-      sum_p_rows[s-1] = WIDTH'($signed(masked_phase[s-1]));
-    end
-    sum_q_rows[0] = WIDTH'($signed(masked_phase[0]));
-    sum_q_rows[1] = WIDTH'($signed(masked_phase[1])) << 1;
-    sum_q_rows[2] = WIDTH'($signed(masked_phase[2])) << 1;
-    sum_q_rows[3] = WIDTH'($signed(masked_phase[2]));
-    sum_q_rows[4] = WIDTH'($signed(masked_phase[3])) << 2;
-    sum_q_rows[5] = WIDTH'($signed(masked_phase[4])) << 2;
-    sum_q_rows[6] = WIDTH'($signed(masked_phase[4]));
-    sum_q_rows[7] = WIDTH'($signed(masked_phase[5])) << 2;
-    sum_q_rows[8] = WIDTH'($signed(masked_phase[5])) << 1;
-    sum_q_rows[9] = WIDTH'($signed(masked_phase[6])) << 2;
-    sum_q_rows[10] = WIDTH'($signed(masked_phase[6])) << 1;
-    sum_q_rows[11] = WIDTH'($signed(masked_phase[6]));
+  always_ff @(posedge clk) begin
+    first_digit <= next_constants[80 + 4*step[2:0] +: 4];
+    second_digit <= next_constants[48 + 4*step[2:0] +: 4];
+    offset_digit <= next_constants[4*step[2:0] +: 4];
+    common_step <= step[3];
+    restart <= (step[2:0] == 3'd0);
   end
 
-  assign sum_p_pair = reduce_rows(sum_p_rows, 7);
-  assign sum_q_pair = reduce_rows(sum_q_rows, 12);
-  assign sum_p_wide = add_prefix(sum_p_pair[0], sum_p_pair[1]);
-  assign sum_q_wide = add_prefix(sum_q_pair[0], sum_q_pair[1]);
-
-  // Nd = L*Q - S1*P + bias first, then Nc = S2*P - S1*Q + bias, on one tree. A subtracted row is
-  // inverted, and the ones that complete its negation are added with the bias.
-  assign common_phase = (step == STEP_COMMON_ROWS);
-  assign scaled_sum = common_phase ? sum_p : sum_q;
-  assign subtracted_sum = common_phase ? sum_q : sum_p;
-  assign scale = common_phase ? sum_s2 : {4'd0, work_len};
-
+  // Operands with their offsets. Flipping the sign bit adds 2^(n-1), and inverting the other bits as well gives
+  // 2^(n-1) - 1 minus the value.
   always_comb begin
-    numerator_rows = '0;
-    for (int b = 0; b < 8; b++) begin
-      numerator_rows[b] = scale[b] ? (WIDTH'($signed(scaled_sum)) << b) : '0;
+    if (common_step) begin
+      first_operand = {2'b00, ~sum_p[21], sum_p[20:0]};
+      second_operand = {sum_q[23], ~sum_q[22:0]};
+    end else begin
+      first_operand = {~sum_q[23], sum_q[22:0]};
+      second_operand = {2'b00, sum_p[21], ~sum_p[20:0]};
     end
-    for (int b = 0; b < 5; b++) begin
-      numerator_rows[8 + b] = sum_s[b] ? ~(WIDTH'($signed(subtracted_sum)) << b) : '0;
-    end
-    numerator_rows[13] = (common_phase ? COMMON_BIAS : DRIFT_BIAS) + WIDTH'(sum_s_ones);
   end
 
-  assign numerator_tree = reduce_rows(numerator_rows, 14);
-  assign numerator_wide = add_prefix(WIDTH'(numerator_pair[0]), WIDTH'(numerator_pair[1]));
-
-  // Reciprocal bytes, least significant first
-  assign multiply_start = (step == STEP_DRIFT_MULTIPLY) || (step == STEP_COMMON_MULTIPLY);
-  assign multiply_index = step[1:0];
-  assign reciprocal = (step >= STEP_COMMON_MULTIPLY) ? 32'(common_reciprocal) : 32'(drift_reciprocal);
-  assign reciprocal_byte = reciprocal[8*multiply_index +: 8];
-
-  // One step: window + carry + numerator * byte, then the low byte leaves and the window moves down 8 bits.
-  // The numerators are positive, so each carry-save vector can be shifted on its own.
+  // One step: window + carry + X1*digit1 + X2*digit2 + C nibble, then the low nibble leaves and the window
+  // moves down four bits. Every row is positive, so each carry-save vector can be shifted on its own.
   always_comb begin
     step_rows = '0;
-    for (int j = 0; j < 8; j++) begin
-      step_rows[j] = reciprocal_byte[j] ? (WIDTH'(numerator) << j) : '0;
+    for (int j = 0; j < 4; j++) begin
+      step_rows[j] = first_digit[j] ? (WIDTH'(first_operand) << j) : '0;
+      step_rows[4 + j] = second_digit[j] ? (WIDTH'(second_operand) << j) : '0;
     end
-    if (multiply_start) begin
-      step_rows[8] = WIDTH'(1) << 23;
-    end else begin
-      step_rows[1][0] = window_carry;
-      step_rows[8] = WIDTH'(window[0]);
-      step_rows[9] = WIDTH'(window[1]);
-    end
+    step_rows[1][0] = ~restart & window_carry;
+    step_rows[8] = restart ? '0 : WIDTH'(window[0]);
+    step_rows[9] = restart ? '0 : WIDTH'(window[1]);
+    step_rows[10] = WIDTH'(offset_digit);
   end
 
-  assign step_pair = reduce_rows(step_rows, 10);
-  assign step_low = 9'(step_pair[0][7:0]) + 9'(step_pair[1][7:0]);
+  assign step_pair = reduce_rows(step_rows, ROWS);
+  assign step_low = 5'(step_pair[0][3:0]) + 5'(step_pair[1][3:0]);
 
-  // d20 = floor(G/2^24) - 8*Rd and c16 = floor(G/2^24) - 32*Rc, with floor(G/2^24) = window*256 + last byte
-  always_comb begin
-    final_rows = '0;
-    final_rows[0] = WIDTH'({window[0], byte_out});
-    final_rows[1] = WIDTH'({window[1], 8'd0});
-    final_rows[2] = WIDTH'(window_carry) << 8;
-    if (step == STEP_COMMON_RESULT) begin
-      final_rows[3] = WIDTH'(0) - (WIDTH'(common_reciprocal) << 5);
-    end else begin
-      final_rows[3] = WIDTH'(0) - (WIDTH'(drift_reciprocal) << 3);
-    end
-  end
-
-  assign final_pair = reduce_rows(final_rows, 4);
-  assign final_sum = add_prefix(final_pair[0], final_pair[1]);
-
-  // Fit pipeline
   always_ff @(posedge clk) begin
-    sum_p <= sum_p_wide[23:0];
-    sum_q <= sum_q_wide[23:0];
-    if (step == STEP_DRIFT_ROWS || step == STEP_COMMON_ROWS) begin
-      numerator_pair[0] <= numerator_tree[0][29:0];
-      numerator_pair[1] <= numerator_tree[1][29:0];
-    end
-    if (step == STEP_COMMON_ROWS || step == STEP_COMMON_NUMERATOR) begin
-      numerator <= numerator_wide[29:0];
-    end
-    window[0] <= step_pair[0][38:8];
-    window[1] <= step_pair[1][38:8];
-    window_carry <= step_low[8];
-    byte_out <= step_low[7:0];
+    window[0] <= step_pair[0][WIDTH-1:4];
+    window[1] <= step_pair[1][WIDTH-1:4];
+    window_carry <= step_low[4];
+    low_bits <= {step_low[3:0], low_bits[7:4]};
+  end
+
+  // Bits 32 and up: window, carry and the part of C above bit 31
+  always_comb begin
+    result_rows = '0;
+    result_rows[0] = WIDTH'(window[0][12:0]);
+    result_rows[1] = WIDTH'(window[1][12:0]);
+    result_rows[2] = WIDTH'(result_constants[44:32]);
+    result_rows[3] = WIDTH'(window_carry);
+  end
+
+  assign result_pair = reduce_rows(result_rows, 4);
+  assign result_high = result_pair[0][12:0] + result_pair[1][12:0];
+
+  always_ff @(posedge clk) begin
     if (fit_busy && step == STEP_DRIFT_RESULT) begin
-      result_d20 <= final_sum[20:0];
+      result_d20 <= {result_high, low_bits};
     end
     if (fit_busy && step == STEP_COMMON_RESULT) begin
-      result_c16 <= final_sum[15:0];
+      result_c16 <= {result_high[7:0], low_bits};
     end
   end
 
@@ -399,8 +358,11 @@ module che_drift_fit (
   assign fit_base = work_base;
 
   // Record entry contents; p_0 and the flags of slots 1 to L-1 are implied
-  assign new_phase = {masked_phase[6][15:0], masked_phase[5][15:0], masked_phase[4][15:0], masked_phase[3][15:0],
-                      masked_phase[2][15:0], masked_phase[1][15:0], masked_phase[0][15:0]};
+  always_comb begin
+    for (int s = 0; s < 7; s++) begin
+      new_phase[16*s +: 16] = (4'(s + 1) < work_len) ? phase[s] : 16'd0;
+    end
+  end
 
   // Two-entry record
   always_ff @(posedge clk) begin
@@ -451,13 +413,25 @@ module che_drift_fit (
   assign rec_phase = {head_phase, 16'd0};
   assign rec_valid = (record_count != 2'd0);
 
-  // A fit finishes long before the next slot of the new bundle, so the phases it reads stay put
+  // The sums hold only the slots that joined, so every close must count exactly those slots
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bundle_slots <= 4'd0;
+    end else if (slot_valid) begin
+      bundle_slots <= 4'(slot_index) + 4'd1;
+    end
+  end
+
+  // A fit finishes long before the next slot of the new bundle, so the phases and sums it reads stay put. The
+  // last slot of a bundle can update the sums in step 0, which reads them not yet.
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(record_push && record_count == 2'd2 && !rec_pop));
       assert (!(rec_pop && record_count == 2'd0));
       assert (!(close_valid && fit_busy));
       assert (!(slot_taken && (fit_busy || record_push)));
+      assert (!(sum_update && ((fit_busy && step != 5'd0) || record_push)));
+      assert (!(close_valid && close_count != bundle_slots));
     end
   end
 
