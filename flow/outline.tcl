@@ -26,22 +26,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core at the starting utilization and an aspect of 4:1
-# The height is a whole number of rows, and four times a row height is a whole number of sites.
-set utilization 0.46
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-foreach lib [$db getLibs] {
-  if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} {
-    set site [$lib findSite $::env(PLACE_SITE)]
-  }
-}
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_height [expr {round(0.5 * sqrt($core_area) / $row_height) * $row_height}]
-set core_width [expr {4 * $core_height}]
-
-# Margins of four rows to the north and south and four times that to the west and east keep the die at 4:1
-set margin_y [expr {4 * $row_height}]
-set margin_x [expr {4 * $margin_y}]
+# Frozen outline
+# The outline was sized at RTL freeze from that synthesis (cells 11,559.1 um2 with flops at their scan twin's
+# area, banks 5,617.9 um2) for 46% at an aspect of 4:1, and it stays fixed from then on. The core height is a
+# whole number of rows, and margins of four rows north and south and four times that west and east keep the die
+# at 4:1.
+set core_width 386.640
+set core_height 96.660
+set margin_x 4.320
+set margin_y 1.080
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
@@ -49,5 +42,6 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
-puts [format "Outline: cells %.1f um2, banks %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "Outline: cells %.1f um2, banks %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height $utilization]
