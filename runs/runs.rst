@@ -46,3 +46,12 @@ worst functional hold slack. Overflow is the placer's share of routing tiles ove
      - 0.28%
      - not routed
      - 17,779, 392.04 x 98.01
+   * - :doc:`place_3`
+     - 83,981
+     - global placement
+     - not read / +14.07
+     - not read / 0
+     - +11.46
+     - 0.50%
+     - not routed
+     - 16,239 at synthesis, 386.64 x 96.66
