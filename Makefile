@@ -40,3 +40,14 @@ early:
 # Placement picture for the documents, from the global placement
 picture:
 	$(ORFS) placement-picture
+
+# Continuous integration: model, bench, coverage and mutants, then the flow through global placement
+.PHONY: ci model-test bench
+
+model-test:
+	python3 -m pytest -q model
+
+bench:
+	signoff run signoff/snowstorm_che.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
+
+ci: model-test bench place check-floorplan test-check-floorplan early

@@ -43,6 +43,10 @@ The worst paths are now in the correlator's multiply-accumulate rows
 (``correlator/lane_operands[13]`` to ``correlator/energy_rows[18]``, 20 cells, +14.07 ps). The drift fit,
 which missed by 66 ps in run 2, no longer appears among the worst paths.
 
+Vt mix, from ``scripts/check_vt.tcl`` on the placed database::
+
+    Vt check: passed, SLVT 18.59% of 81422 cells (15133 SLVT, 16839 LVT, 49450 RVT) in 3_3_place_gp.odb, the limit is 32%
+
 Not checked
 -----------
 

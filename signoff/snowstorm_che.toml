@@ -20,3 +20,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[files]
+synth = "build/flow/results/asap7/snowstorm_che/base/1_2_yosys.v"

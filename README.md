@@ -1,0 +1,101 @@
+# Snowstorm-CHE
+
+Snowstorm-CHE is the multi-slot joint channel estimator of a 5G base-station uplink SoC. It combines the DMRS
+least-squares estimates of a bundle of up to eight PUSCH slots into one smoothed estimate per slot and subcarrier.
+It checks each slot's phase continuity against the previous slot, fits a common phase and a linear drift across
+the bundle, folds the derotation into an 8 × 8 Wiener table and combines the slots with four complex taps per
+cycle. It is one flat ASAP7 hard macro, `snowstorm_che`, with one clock (`core_clk`, 1,105.92 MHz), AXI4-Stream
+ports and eight 256 × 64 SRAM macros, implemented with OpenROAD-flow-scripts.
+
+![Global placement of the frozen RTL](doc/placement.png)
+
+The design is **not signed off**. The RTL is frozen and passes its testbench bit-exact against the reference model.
+The implementation has reached global placement at the frozen outline with functional setup met at the slow corner
+before the clock tree. Clock tree, routing, GDS and the full `signoff` run are open.
+
+## Targets and results
+
+Figures are from the commit that records them in `runs/`. Bench figures are from
+`signoff run signoff/snowstorm_che.toml --only lock,design,bench,coverage,mutants` at commit f0c74f1 and after,
+placement figures from run place_3 (`runs/place_3.rst`) on the frozen RTL (commit c544079).
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| core_clk, setup at SS with OCV and 27 ps uncertainty | 904.22 ps, WNS ≥ 0 | +14.07 ps at global placement, ideal clocks | place_3 |
+| hold at SS and FF, 8 ps uncertainty | WNS ≥ 0 | not measured: no clock tree yet | open |
+| scan shift mode | 100 MHz | not measured: chains not stitched in place_3 | open |
+| I/O budgets (in 360 ps, out 400 ps, reset 450 ps) | from the mean clock arrival | constrained; `signoff --early` passes sdc, constrained, exceptions | place_2 |
+| outline | 4:1, 46% starting utilization | core 386.64 × 96.66 µm, die 395.28 × 98.82 µm, 46% at the floorplan | place_3 |
+| placed cells | about 50,000 planned (limit 100,000) | 83,981 after synthesis, 81,422 standard cells placed (taps aside) | place_3 |
+| drain of an 8-slot bundle | ≤ 8,192 cycles | 8,191 | bench, test=workload |
+| first estimate after the closing beat | ≤ 200 cycles | 124 worst over all runs | bench |
+| bit-exact against the model | every beat | 12 of 12 runs pass | bench |
+| coverage | 90% lines and branches | 99.15% lines, 98.43% branches | signoff coverage |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | signoff mutants |
+| routing layers | signals M1 to M7, power M8 and M9 | M1 to M7 set in the flow | not routed |
+| congestion over the combining network | zero overflow, ≤ 85% per layer | not routed | open |
+| static IR drop | 3% per rail, 2.5 mW per SRAM | not measured | open |
+| SLVT share | ≤ 32% of cells | 18.59% of 81,422 cells at global placement | place_3 |
+| DRC and LVS | clean | not routed | open |
+
+## Size
+
+Synthesis of the frozen RTL gives 83,981 cells, not the planned 50,000. The count is set by more than the combining
+taps: the combiner holds 23,000 cells, the correlator 21,000 (six 16 × 16 products per estimate and the continuity
+test), the weight generator 18,400 (a pipelined rotation CORDIC, the fold and 1,536 weight flops behind 64 clock
+gates), the egress 7,900, the drift fit 5,300 and the configuration with its staging copy 3,300. COMBINE_TAPS is 4:
+two taps would save about 8,000 cells but double the drain to 16,384 cycles, above the specification's 8,192.
+
+## Use
+
+The test command is `make ci`. It runs the reference model's unit tests, the sign-off command's lock, design, bench,
+coverage and mutants checks, the flow through global placement with its placement gate, the floorplan check and its
+failure demonstration, and `signoff run --early` on the placed database. It takes about 45 minutes on 8 threads.
+
+| Target | What it does |
+| --- | --- |
+| `make ci` | everything above |
+| `make model-test` | the reference model's unit tests, including a byte-for-byte regeneration of `tests/cases` |
+| `make bench` | lock, design, bench, coverage and mutants in `signoff` |
+| `make synth`, `make floorplan`, `make place` | the flow in `build/flow`, through global placement and its gate |
+| `make check-floorplan`, `make test-check-floorplan` | the floorplan and scan check, and its failure on a bad floorplan |
+| `make early` | `signoff run --early` on the global placement |
+
+Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with
+OpenROAD and Yosys (read_slang), Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and jq. `build/` holds
+every result and is not committed.
+
+The block is one flat level, so there is no hierarchy, no budget split between levels and no flat-timing script.
+
+## Contents
+
+| Path | Contents |
+| --- | --- |
+| `doc/plan.rst` | the specification: function, arithmetic, bundles, latency, floorplan and clocking |
+| `doc/interface.rst` | ports, packets, framing, hold rules, where requests meet, reset counts |
+| `doc/design_review.rst` | the review table of the plan |
+| `doc/integration.rst` | views, pins, budgets, clock, reset, test and power for the SoC |
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | the self-checking top-level testbench |
+| `model/` | the bit-exact Python reference model, its unit tests and the vector generator |
+| `tests/cases/` | generated bench vectors and the floorplan check's bad input |
+| `constraints/` | SDC for the modes `func` and `shift` |
+| `flow/` | ORFS settings and Tcl hooks: outline, scan, floorplan, pins, power grid, checks |
+| `scripts/` | the project's own checks |
+| `signoff/` | the sign-off configuration and the specification's locked limits |
+| `runs/` | the run table and a record of each run that decided something |
+
+## Open items
+
+- Clock tree (with the banks' clock pins tapped early for their 50 ps hold), scan stitching, routing, fill, GDS
+  and the hand-off views are not built yet.
+- `make signoff` (the full `signoff` run and the project's scan shift, four-state, SLVT, outline, congestion and
+  pin checks on the routed design) has not run, so no timing, IR drop, DRC or LVS result exists.
+- The cell count is 1.7 times the plan (see Size).
+- Two mutants of the 'all' draw survive: an inverted clock on one weight clock gate (no functional test can see a
+  half-cycle-early load of a weight that is read much later) and a carry term of the fit's final adder that the
+  prover did not settle in time. Two control mutants survive: an equivalent one in the correlator and an
+  off-by-one in the close permit's read threshold, which the specification does not state exactly enough at the
+  ports to test.
+- Timing of the SRAM macros rests on the kit's single typical view, derated by 10%, so every figure that includes
+  them is an estimate.
