@@ -601,12 +601,13 @@ module che_tb;
       end
 
       // Transfers
+      // Edge 0 samples the first reset, so the ports at that edge still show the flops' power-up state.
       input_taken = 1'b0;
-      if (s_axis_tvalid && s_ready && !quiet_window) begin
+      if (s_axis_tvalid && s_ready && !quiet_window && cycle > 0) begin
         take_input();
         input_taken = 1'b1;
       end
-      if (m_valid && m_axis_tready && !quiet_window) begin
+      if (m_valid && m_axis_tready && !quiet_window && cycle > 0) begin
         take_output(m_beat);
       end
 
