@@ -10,7 +10,8 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: synth floorplan place check-place check-floorplan test-check-floorplan early picture
+.PHONY: synth floorplan place check-place check-floorplan test-check-floorplan early picture cts grt route final gds \
+  check-congestion test-check-congestion
 
 synth:
 	$(ORFS) synth
@@ -32,6 +33,33 @@ check-floorplan:
 # The check must fail on a floorplan that breaks its rules
 test-check-floorplan:
 	$(ORFS) test-check-floorplan
+
+# Clock tree, with the flow's own taps and the repair at both corners
+cts:
+	$(ORFS) cts
+
+# Global route, then the congestion check that it must pass before detailed routing
+grt:
+	$(ORFS) grt
+	$(ORFS) check-congestion
+
+# Detailed route and fill cells, only on a global route that passes the congestion check
+route: grt
+	$(ORFS) route
+
+# Metal fill, final report and GDS
+final:
+	$(ORFS) finish
+
+gds: final
+
+# Overflow and track use over the combining network, at the global route
+check-congestion:
+	$(ORFS) check-congestion
+
+# The congestion check must fail on the same global route when its limit is lowered
+test-check-congestion:
+	$(ORFS) test-check-congestion
 
 # Sign-off's early checks on the global placement
 early:

@@ -22,10 +22,16 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # Scan enable
 # Held low for functional timing. The implementation flow reads this file with SNOWSTORM_SCAN_EN_FREE set
-# and leaves scan_en free, so that its paths to every SE pin get hold repair for the shift mode and meet the
-# functional budget, which also covers the shift period.
+# and leaves scan_en free, so that the shift paths into every SI pin and the paths from scan_en get hold
+# repair.
 if {![info exists ::env(SNOWSTORM_SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Flow only: paths from scan_en get two functional cycles for setup, and hold stays at the launch edge.
+  # scan_en is constant in both sign-off modes, and the tester changes it only while the clock is stopped
+  # or runs at the shift rate, whose 10 ns less the 3 ns port budget is more than these two cycles.
+  set_multicycle_path -setup 2 -from [get_ports scan_en]
+  set_multicycle_path -hold 1 -from [get_ports scan_en]
 }
 
 # Port electrical

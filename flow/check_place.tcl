@@ -41,12 +41,52 @@ foreach line [split $messages "\n"] {
 # In the shift mode two kinds of endpoint go unchecked here, and are counted apart. A scan flop whose SE
 # is held at 1 loads SI, so nothing at its D pin matters in that mode. And OpenSTA passes no clock edge
 # through an ICG whose test enable is held at 1, so the registers behind the clock gates have no clock
-# here, while sign-off times them.
+# here, and neither have the chain links and scan outputs that take their data from them, while sign-off
+# times them.
 proc held_value {inst pin} {
   return [sta::pin_sim_logic_value [sta::find_pin "[$inst getName]/$pin"]]
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc behind_held_gate {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return 0
+  }
+  set driver [driver_of [$clock getNet]]
+  while {$driver ne "NULL" && [regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+    set driver [driver_of [[$driver findITerm A] getNet]]
+  }
+  return [expr {$driver ne "NULL" && [string match ICG* [[$driver getMaster] getName]]
+    && [held_value $driver SE] eq "1"}]
+}
+
+proc chain_source {net} {
+  set driver [driver_of $net]
+  while {$driver ne "NULL" && [regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+    set driver [driver_of [[$driver findITerm A] getNet]]
+  }
+  return $driver
+}
+
 proc idle_endpoint {name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $name]
+  if {$port ne "NULL"} {
+    set source [chain_source [$port getNet]]
+    if {$source ne "NULL" && [string match SDFH* [[$source getMaster] getName]] && [behind_held_gate $source]} {
+      return gated
+    }
+    return ""
+  }
   set pin [sta::find_pin $name]
   if {$pin eq "NULL" || $pin eq ""} {
     return ""
@@ -56,16 +96,16 @@ proc idle_endpoint {name} {
     return ""
   }
   set inst [$iterm getInst]
-  if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"
-      && [held_value $inst SE] eq "1"} {
+  set terminal [[$iterm getMTerm] getName]
+  if {[string match SDFH* [[$inst getMaster] getName]] && $terminal eq "D" && [held_value $inst SE] eq "1"} {
     return deselected
   }
-  if {[$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
-    return ""
+  if {[behind_held_gate $inst]} {
+    return gated
   }
-  foreach driver [[[$inst findITerm CLK] getNet] getITerms] {
-    set gate [$driver getInst]
-    if {[$driver isOutputSignal] && [string match ICG* [[$gate getMaster] getName]] && [held_value $gate SE] eq "1"} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && $terminal eq "SI"} {
+    set source [chain_source [$iterm getNet]]
+    if {$source ne "NULL" && [string match SDFH* [[$source getMaster] getName]] && [behind_held_gate $source]} {
       return gated
     }
   }
@@ -87,7 +127,7 @@ foreach problem [sta::check_timing_cmd 1 1 1 1 1 1 1] {
     puts "note: [dict get $idle deselected] D pins of scan flops with SE held at 1 have no check"
   }
   if {[dict get $idle gated] > 0} {
-    puts "note: [dict get $idle gated] endpoints are on registers behind clock gates whose test enable is held at 1"
+    puts "note: [dict get $idle gated] endpoints are on, or take their data from, registers behind clock gates whose test enable is held at 1"
   }
   if {[llength $objects] > 0} {
     fail "timing setup: [lindex $problem 0] [lrange $objects 0 9][expr {[llength $objects] > 10 ? " ..." : ""}]"

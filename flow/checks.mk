@@ -1,6 +1,6 @@
 # Checks on the placed design, with the flow's settings
 
-.PHONY: check-place check-floorplan test-check-floorplan placement-picture
+.PHONY: check-place check-floorplan test-check-floorplan placement-picture check-congestion test-check-congestion
 
 # Placement gate, once for each mode
 check-place:
@@ -39,3 +39,23 @@ placement-picture:
 	PICTURE_DESIGN=$(RESULTS_DIR)/3_3_place_gp.odb PICTURE_FILE=$(OBJECTS_DIR)/placement.png \
 	  $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/picture.tcl
 	magick $(OBJECTS_DIR)/placement.png -resize 1000x -colors 8 -strip $(PROJECT_DIR)/doc/placement.png
+
+# Global-route overflow and track use over the combining network
+CONGESTION_DESIGN ?= $(RESULTS_DIR)/5_1_grt.odb
+
+check-congestion:
+	@mkdir -p $(LOG_DIR); \
+	CHECK_DESIGN=$(CONGESTION_DESIGN) $(OPENROAD_CMD) -no_splash $(PROJECT_DIR)/scripts/check_congestion.tcl \
+	  2>&1 | tee $(LOG_DIR)/5_9_check_congestion.log; \
+	exit $${PIPESTATUS[0]}
+
+# The same global route held to a limit of 10%: the check must fail, and name a layer over it
+test-check-congestion:
+	@mkdir -p $(LOG_DIR); \
+	CHECK_DESIGN=$(CONGESTION_DESIGN) CONGESTION_LIMIT=10 $(OPENROAD_CMD) -no_splash \
+	  $(PROJECT_DIR)/scripts/check_congestion.tcl > $(LOG_DIR)/check_congestion_limit.log 2>&1; \
+	status=$$?; grep -E "^(FAIL|Congestion check)" $(LOG_DIR)/check_congestion_limit.log; \
+	if [ $$status -eq 0 ]; then echo "test-check-congestion: the check passed a layer above its limit"; exit 1; fi; \
+	grep -q "in use, above 10.0%" $(LOG_DIR)/check_congestion_limit.log || \
+	  { echo "test-check-congestion: the check failed, but not on the limit"; exit 1; }; \
+	echo "test-check-congestion: the check failed on the lowered limit, as it must"

@@ -13,7 +13,7 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
-# The flow leaves scan_en free, so its paths to the SE pins are timed and repaired (see func.sdc).
+# The flow leaves scan_en free, so that the shift paths and the paths from scan_en get hold repair (see func.sdc).
 export SNOWSTORM_SCAN_EN_FREE = 1
 
 # Libraries and corners
@@ -44,7 +44,10 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Scan
+# Flops become scan flops after the floorplan and are stitched into chains by location after global placement.
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
@@ -57,5 +60,31 @@ export PLACE_DENSITY = 0.50
 
 # Repair
 export HOLD_SLACK_MARGIN = 10
+
+# The stock report after each stage takes up to 8 minutes at this size. The hooks print the figures we use.
+export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# A trunk from the west pin to the middle of the core feeds the tree builder. The gates' branches and the
+# banks' clock pins are then set by the flow's own script, and timing is repaired there once the port
+# budgets have been read again from the built tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_setup.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SNOWSTORM_SDC = $(SDC_FILE)
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_L
+export CLOCK_FEED_BUFFER = BUFx4f_ASAP7_75t_L
+export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+
+# Estimated delay of a bank's tap and of one delay buffer at the slow corner, in ps
+export CLOCK_TAP_DELAY = 45
+export CLOCK_DELAY_STEP = 20
+
+# The banks need 50 ps of hold on every input, so their clock leads their registers' by that much.
+export BANK_CLOCK_LEAD = 50
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_setup.tcl
 
 include $(FLOW_DIR)/checks.mk

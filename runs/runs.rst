@@ -3,9 +3,11 @@ Runs
 
 Every run is at the slow corner, on 8 threads, with the settings of ``flow/config.mk`` as committed with
 the run's record. Before the clock tree the clocks are ideal and the parasitics are the placer's
-estimate. WNS and TNS are given in the flow's view, where ``scan_en`` is free and its paths to the SE pins
-dominate, and in the functional view, where ``scan_en`` is held low as sign-off holds it. Hold is the
-worst functional hold slack. Overflow is the placer's share of routing tiles over capacity.
+estimate. WNS and TNS are given in the flow's view, where ``scan_en`` is free, and in the functional view,
+where ``scan_en`` is held low as sign-off holds it. Up to placement 2 the flow's view timed the paths from
+``scan_en`` in one cycle, and they dominated it. Hold is the worst functional hold slack before the clock
+tree, and the worst hold slack of the flow's view at both corners after it. Overflow is the placer's share
+of routing tiles over capacity before the clock tree, and the global router's overflow after it.
 
 .. list-table::
    :header-rows: 1
@@ -55,3 +57,12 @@ worst functional hold slack. Overflow is the placer's share of routing tiles ove
      - 0.50%
      - not routed
      - 16,239 at synthesis, 386.64 x 96.66
+   * - :doc:`cts_1`
+     - 87,780
+     - clock tree, global route without its repair
+     - -22.8 / not read
+     - -103.8 / not read
+     - +6.2
+     - 0 (global route)
+     - not routed
+     - 18,273, 392.04 x 98.01
