@@ -79,3 +79,14 @@ bench:
 	signoff run signoff/snowstorm_che.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
 
 ci: model-test bench place check-floorplan test-check-floorplan early
+
+# Sign-off: the flow to GDS, the signoff command, then the project's own checks of the targets it does not measure
+include flow/signoff.mk
+
+.PHONY: signoff
+
+signoff: gds
+	@status=0; \
+	signoff run signoff/snowstorm_che.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory check-congestion own-checks test-own-checks || status=1; \
+	exit $$status

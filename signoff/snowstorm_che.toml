@@ -23,3 +23,5 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [files]
 synth = "build/flow/results/asap7/snowstorm_che/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/snowstorm_che/base/6_final.odb"
+gds = "build/flow/results/asap7/snowstorm_che/base/6_final.gds"
