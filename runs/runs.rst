@@ -66,3 +66,12 @@ of routing tiles over capacity before the clock tree, and the global router's ov
      - 0 (global route)
      - not routed
      - 18,273, 392.04 x 98.01
+   * - :doc:`cts_2`
+     - 83,981
+     - global route
+     - +0.07 / not read
+     - 0 / not read
+     - not read after the last repair
+     - 0 (global route)
+     - not routed
+     - 90,919 cells placed, 386.64 x 96.66

@@ -7,33 +7,36 @@ the bundle, folds the derotation into an 8 × 8 Wiener table and combines the sl
 cycle. It is one flat ASAP7 hard macro, `snowstorm_che`, with one clock (`core_clk`, 1,105.92 MHz), AXI4-Stream
 ports and eight 256 × 64 SRAM macros, implemented with OpenROAD-flow-scripts.
 
-![Global placement of the frozen RTL](doc/placement.png)
+![Global placement, run place_1, before RTL freeze](doc/placement.png)
 
-The design is **not signed off**. The RTL is frozen and passes its testbench bit-exact against the reference model.
-The implementation has reached global placement at the frozen outline with functional setup met at the slow corner
-before the clock tree. Clock tree, routing, GDS and the full `signoff` run are open.
+The design is **not signed off**. The RTL is frozen (commit c544079) and passes its testbench bit-exact against the
+reference model. The implementation of the frozen RTL has reached global route at the frozen outline, with scan
+chains stitched, the clock tree built, zero overflow and setup met in the flow's view at global route (run cts_2).
+Detailed routing, GDS, the hand-off views and the full `signoff` run are open.
 
 ## Targets and results
 
-Figures are from the commit that records them in `runs/`. Bench figures are from
-`signoff run signoff/snowstorm_che.toml --only lock,design,bench,coverage,mutants` at commit f0c74f1 and after,
-placement figures from run place_3 (`runs/place_3.rst`) on the frozen RTL (commit c544079).
+Bench figures are from `signoff run signoff/snowstorm_che.toml --only lock,design,bench,coverage,mutants` in the CI
+run of commit 8939809. Implementation figures are from runs place_3 and cts_2 (`runs/`) on the frozen RTL
+(commit c544079) with the flow of commit 8939809. The flow's view times `scan_en` as a free input; sign-off holds
+it by case analysis.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| core_clk, setup at SS with OCV and 27 ps uncertainty | 904.22 ps, WNS ≥ 0 | +14.07 ps at global placement, ideal clocks | place_3 |
-| hold at SS and FF, 8 ps uncertainty | WNS ≥ 0 | not measured: no clock tree yet | open |
-| scan shift mode | 100 MHz | not measured: chains not stitched in place_3 | open |
-| I/O budgets (in 360 ps, out 400 ps, reset 450 ps) | from the mean clock arrival | constrained; `signoff --early` passes sdc, constrained, exceptions | place_2 |
-| outline | 4:1, 46% starting utilization | core 386.64 × 96.66 µm, die 395.28 × 98.82 µm, 46% at the floorplan | place_3 |
-| placed cells | about 50,000 planned (limit 100,000) | 83,981 after synthesis, 81,422 standard cells placed (taps aside) | place_3 |
+| core_clk, setup at SS with OCV and 27 ps uncertainty | 904.22 ps, WNS ≥ 0 | +14.07 ps at global placement (ideal clocks); +0.07 ps at global route after repair, flow's view | place_3, cts_2 |
+| hold at SS and FF, 8 ps uncertainty | WNS ≥ 0 | -4.49 ps after the tree's repair (3,722 hold buffers); not read after the global-route repair | cts_2 |
+| clock tree | banks' clocks about 50 ps ahead of their registers | register latency 643 to 729 ps at SS (spread 85 ps); banks 37 to 79 ps ahead | cts_2 |
+| scan shift mode | 100 MHz, eight chains | 8 chains of 1,419 to 1,420 flops; shift simulation passed on the stitched netlist of cts_1; not timed after the tree | cts_1, cts_2 |
+| I/O budgets (in 360 ps, out 400 ps, reset 450 ps) | from the mean clock arrival | `signoff --early` passes sdc, constrained, exceptions | CI |
+| outline | 4:1, 46% starting utilization | core 386.64 × 96.66 µm, die 395.28 × 98.82 µm, 45.96% at the floorplan | place_3 |
+| placed cells | about 50,000 planned (limit 100,000) | 83,981 after synthesis; 90,919 placed after the tree and repair | cts_2 |
 | drain of an 8-slot bundle | ≤ 8,192 cycles | 8,191 | bench, test=workload |
 | first estimate after the closing beat | ≤ 200 cycles | 124 worst over all runs | bench |
 | bit-exact against the model | every beat | 12 of 12 runs pass | bench |
 | coverage | 90% lines and branches | 99.15% lines, 98.43% branches | signoff coverage |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | signoff mutants |
-| routing layers | signals M1 to M7, power M8 and M9 | M1 to M7 set in the flow | not routed |
-| congestion over the combining network | zero overflow, ≤ 85% per layer | not routed | open |
+| routing layers | signals M1 to M7, power M8 and M9 | global route on M2 to M7 | cts_2 |
+| congestion over the combining network | zero overflow, ≤ 85% per layer | overflow 0, at most 23.4% (M2) at global route | cts_2 |
 | static IR drop | 3% per rail, 2.5 mW per SRAM | not measured | open |
 | SLVT share | ≤ 32% of cells | 18.59% of 81,422 cells at global placement | place_3 |
 | DRC and LVS | clean | not routed | open |
@@ -50,7 +53,7 @@ two taps would save about 8,000 cells but double the drain to 16,384 cycles, abo
 
 The test command is `make ci`. It runs the reference model's unit tests, the sign-off command's lock, design, bench,
 coverage and mutants checks, the flow through global placement with its placement gate, the floorplan check and its
-failure demonstration, and `signoff run --early` on the placed database. It takes about 45 minutes on 8 threads.
+failure demonstration, and `signoff run --early` on the placed database. It took 28 minutes on 5 threads.
 
 | Target | What it does |
 | --- | --- |
@@ -60,6 +63,10 @@ failure demonstration, and `signoff run --early` on the placed database. It take
 | `make synth`, `make floorplan`, `make place` | the flow in `build/flow`, through global placement and its gate |
 | `make check-floorplan`, `make test-check-floorplan` | the floorplan and scan check, and its failure on a bad floorplan |
 | `make early` | `signoff run --early` on the global placement |
+| `make cts`, `make grt`, `make route`, `make gds` | clock tree, global route with the congestion check, detailed route, fill and GDS |
+| `make check-congestion`, `make test-check-congestion` | overflow and track use over the combining network, and its failure on a lowered limit |
+| `make own-checks`, `make test-own-checks` | scan shift simulation, four-state run, SLVT share and the floorplan check on the final database, and their failures on faulty inputs |
+| `make signoff` | the flow to GDS, the full `signoff` run and the own checks |
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with
 OpenROAD and Yosys (read_slang), Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and jq. `build/` holds
@@ -81,21 +88,27 @@ The block is one flat level, so there is no hierarchy, no budget split between l
 | `tests/cases/` | generated bench vectors and the floorplan check's bad input |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS settings and Tcl hooks: outline, scan, floorplan, pins, power grid, checks |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks: floorplan, congestion, scan shift, four-state run, SLVT share |
 | `signoff/` | the sign-off configuration and the specification's locked limits |
 | `runs/` | the run table and a record of each run that decided something |
 
 ## Open items
 
-- Clock tree (with the banks' clock pins tapped early for their 50 ps hold), scan stitching, routing, fill, GDS
-  and the hand-off views are not built yet.
-- `make signoff` (the full `signoff` run and the project's scan shift, four-state, SLVT, outline, congestion and
-  pin checks on the routed design) has not run, so no timing, IR drop, DRC or LVS result exists.
+- Detailed route, fill, GDS, the hand-off views (LEF, Liberty at SS and FF, SPEF) and the ECO stage have not run.
+  Global route of the frozen RTL is clean, so detailed routing is the next run.
+- `make signoff` has not run to the end, so there is no extracted timing in either mode, and no power, IR drop,
+  DRC, LVS, equivalence or crossing result. `signoff/pending` lists the one measured miss of the own checks.
+- The four-state check fails on the stitched placed netlist (`signoff/pending`): `scan_out` is unknown after reset
+  because each chain ends on a datapath flop without reset, and `m_axis_tdata` shows unknowns spread from unreset
+  datapath registers of the drift fit, although two-state runs of that netlist from zeros, ones and random starts
+  match the model on every beat. It passes on the RTL.
+- Hold after the global-route repair and the shift mode after the tree were not read.
 - The cell count is 1.7 times the plan (see Size).
 - Two mutants of the 'all' draw survive: an inverted clock on one weight clock gate (no functional test can see a
   half-cycle-early load of a weight that is read much later) and a carry term of the fit's final adder that the
   prover did not settle in time. Two control mutants survive: an equivalent one in the correlator and an
   off-by-one in the close permit's read threshold, which the specification does not state exactly enough at the
   ports to test.
+- CI takes about 30 minutes on 5 to 6 threads, above the 20-minute aim, mostly synthesis and global placement.
 - Timing of the SRAM macros rests on the kit's single typical view, derated by 10%, so every figure that includes
   them is an estimate.
