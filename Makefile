@@ -51,7 +51,23 @@ route: grt
 final:
 	$(ORFS) finish
 
-gds: final
+# Names ECO on the routed database, then the final report and the GDS again
+BASE_RESULTS = build/flow/results/asap7/snowstorm_che/base
+ECO_RESULTS = build/flow/results/asap7/snowstorm_che/eco
+
+.PHONY: eco
+
+eco: final
+	@$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(BASE_RESULTS)/6_1_fill.odb flow/eco_names.tcl
+	mkdir -p $(ECO_RESULTS) build/flow/logs/asap7/snowstorm_che/eco
+	ECO_INPUT=$(BASE_RESULTS)/6_1_fill.odb ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
+	  openroad -no_splash -exit flow/eco_names.tcl > build/flow/logs/asap7/snowstorm_che/eco/6_0_eco_names.log 2>&1
+	cp $(BASE_RESULTS)/6_1_fill.sdc $(BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
+gds: eco
 
 # Overflow and track use over the combining network, at the global route
 check-congestion:

@@ -23,5 +23,30 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [files]
 synth = "build/flow/results/asap7/snowstorm_che/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/snowstorm_che/base/6_final.odb"
-gds = "build/flow/results/asap7/snowstorm_che/base/6_final.gds"
+odb = "build/flow/results/asap7/snowstorm_che/eco/6_final.odb"
+gds = "build/flow/results/asap7/snowstorm_che/eco/6_final.gds"
+
+# The SoC's upper grid crosses the block at a quarter and three quarters of its height and lands on every M9 strap there
+[power]
+sources.VDD = [
+  ["M9", 12.92, 24.7], ["M9", 12.92, 74.1], ["M9", 34.52, 24.7], ["M9", 34.52, 74.1],
+  ["M9", 56.12, 24.7], ["M9", 56.12, 74.1], ["M9", 77.72, 24.7], ["M9", 77.72, 74.1],
+  ["M9", 99.32, 24.7], ["M9", 99.32, 74.1], ["M9", 120.92, 24.7], ["M9", 120.92, 74.1],
+  ["M9", 142.52, 24.7], ["M9", 142.52, 74.1], ["M9", 164.12, 24.7], ["M9", 164.12, 74.1],
+  ["M9", 185.72, 24.7], ["M9", 185.72, 74.1], ["M9", 207.32, 24.7], ["M9", 207.32, 74.1],
+  ["M9", 228.92, 24.7], ["M9", 228.92, 74.1], ["M9", 250.52, 24.7], ["M9", 250.52, 74.1],
+  ["M9", 272.12, 24.7], ["M9", 272.12, 74.1], ["M9", 293.72, 24.7], ["M9", 293.72, 74.1],
+  ["M9", 315.32, 24.7], ["M9", 315.32, 74.1], ["M9", 336.92, 24.7], ["M9", 336.92, 74.1],
+  ["M9", 358.52, 24.7], ["M9", 358.52, 74.1], ["M9", 380.12, 24.7], ["M9", 380.12, 74.1],
+]
+sources.VSS = [
+  ["M9", 9.72, 24.7], ["M9", 9.72, 74.1], ["M9", 31.32, 24.7], ["M9", 31.32, 74.1],
+  ["M9", 52.92, 24.7], ["M9", 52.92, 74.1], ["M9", 74.52, 24.7], ["M9", 74.52, 74.1],
+  ["M9", 96.12, 24.7], ["M9", 96.12, 74.1], ["M9", 117.72, 24.7], ["M9", 117.72, 74.1],
+  ["M9", 139.32, 24.7], ["M9", 139.32, 74.1], ["M9", 160.92, 24.7], ["M9", 160.92, 74.1],
+  ["M9", 182.52, 24.7], ["M9", 182.52, 74.1], ["M9", 204.12, 24.7], ["M9", 204.12, 74.1],
+  ["M9", 225.72, 24.7], ["M9", 225.72, 74.1], ["M9", 247.32, 24.7], ["M9", 247.32, 74.1],
+  ["M9", 268.92, 24.7], ["M9", 268.92, 74.1], ["M9", 290.52, 24.7], ["M9", 290.52, 74.1],
+  ["M9", 312.12, 24.7], ["M9", 312.12, 74.1], ["M9", 333.72, 24.7], ["M9", 333.72, 74.1],
+  ["M9", 355.32, 24.7], ["M9", 355.32, 74.1], ["M9", 376.92, 24.7], ["M9", 376.92, 74.1],
+]
