@@ -78,5 +78,7 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V for the slow corner. The grid has M1 and M2 rails,
 straps that reach the SRAMs' M4 power pins, and M8 and M9 straps that carry power only. The SoC feeds the block on
-its M9 straps. The static IR drop limit of 3% per rail is the block's share, and the SoC grid's own drop comes on
+its M9 straps. Its upper grid is assumed to cross the block at a quarter and three quarters of the block's height
+(y = 24.7 µm and 74.1 µm) and to land on every M9 strap there, 36 points per rail. Sign-off's drop analysis uses
+exactly these points. The static IR drop limit of 3% per rail is the block's share, and the SoC grid's own drop comes on
 top. The analysis counts each SRAM macro with at least 2.5 mW.

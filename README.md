@@ -7,24 +7,26 @@ the bundle, folds the derotation into an 8 × 8 Wiener table and combines the sl
 cycle. It is one flat ASAP7 hard macro, `snowstorm_che`, with one clock (`core_clk`, 1,105.92 MHz), AXI4-Stream
 ports and eight 256 × 64 SRAM macros, implemented with OpenROAD-flow-scripts.
 
-![Global placement, run place_1, before RTL freeze](doc/placement.png)
+![Routed layout after the names ECO, run route_1](doc/img/layout_routed.png)
 
 The design is **not signed off**. The RTL is frozen (commit c544079) and passes its testbench bit-exact against the
-reference model. The implementation of the frozen RTL has reached global route at the frozen outline, with scan
-chains stitched, the clock tree built, zero overflow and setup met in the flow's view at global route (run cts_2).
-Detailed routing, GDS, the hand-off views and the full `signoff` run are open.
+reference model. The frozen RTL is routed with zero router violations, and its GDS passes DRC and LVS in `signoff`
+(run route_1). Sign-off still fails on setup at SS (-46.4 ps), hold at FF (-8.6 ps), slew, one clock pin's slew and
+the rtl check (run signoff_eco_1, commit 4f55e54). Every miss is listed in `signoff/pending`. The hand-off LEF and
+Liberty views, a whole `signoff` run with `--record`, and the own checks on the final database are open.
 
 ## Targets and results
 
-Bench figures are from `signoff run signoff/snowstorm_che.toml --only lock,design,bench,coverage,mutants` in the CI
+Implementation figures in rows that name route_1 or signoff_eco_1 come from `runs/route_1.rst` (flow of commit
+8939809, names ECO and sign-off settings of commit 4f55e54). Bench figures are from `signoff run signoff/snowstorm_che.toml --only lock,design,bench,coverage,mutants` in the CI
 run of commit 8939809. Implementation figures are from runs place_3 and cts_2 (`runs/`) on the frozen RTL
 (commit c544079) with the flow of commit 8939809. The flow's view times `scan_en` as a free input; sign-off holds
 it by case analysis.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| core_clk, setup at SS with OCV and 27 ps uncertainty | 904.22 ps, WNS ≥ 0 | +14.07 ps at global placement (ideal clocks); +0.07 ps at global route after repair, flow's view | place_3, cts_2 |
-| hold at SS and FF, 8 ps uncertainty | WNS ≥ 0 | -4.49 ps after the tree's repair (3,722 hold buffers); not read after the global-route repair | cts_2 |
+| core_clk, setup at SS with OCV and 27 ps uncertainty | 904.22 ps, WNS ≥ 0 | -46.4 ps extracted (54 endpoints); TT +152 ps, FF +229 ps | signoff_eco_1 |
+| hold at SS and FF, 8 ps uncertainty | WNS ≥ 0 | SS +13.5 ps, FF -8.6 ps (78 endpoints, bank write data), both modes | signoff_eco_1 |
 | clock tree | banks' clocks about 50 ps ahead of their registers | register latency 643 to 729 ps at SS (spread 85 ps); banks 37 to 79 ps ahead | cts_2 |
 | scan shift mode | 100 MHz, eight chains | 8 chains of 1,419 to 1,420 flops; shift simulation passed on the stitched netlist of cts_1; not timed after the tree | cts_1, cts_2 |
 | I/O budgets (in 360 ps, out 400 ps, reset 450 ps) | from the mean clock arrival | `signoff --early` passes sdc, constrained, exceptions | CI |
@@ -35,11 +37,11 @@ it by case analysis.
 | bit-exact against the model | every beat | 12 of 12 runs pass | bench |
 | coverage | 90% lines and branches | 99.15% lines, 98.43% branches | signoff coverage |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | signoff mutants |
-| routing layers | signals M1 to M7, power M8 and M9 | global route on M2 to M7 | cts_2 |
+| routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, routing check passes | route_1 |
 | congestion over the combining network | zero overflow, ≤ 85% per layer | overflow 0, at most 23.4% (M2) at global route | cts_2 |
-| static IR drop | 3% per rail, 2.5 mW per SRAM | not measured | open |
+| static IR drop | 3% per rail, 2.5 mW per SRAM | 2.03% (14.2 mV); SRAMs 3.1 mW each from Liberty at the workload; total 52.9 mW at TT | signoff_eco_1 |
 | SLVT share | ≤ 32% of cells | 18.59% of 81,422 cells at global placement | place_3 |
-| DRC and LVS | clean | not routed | open |
+| DRC and LVS | clean | DRC and LVS pass; router 0 violations; 475,272 µm of wire | route_1 |
 
 ## Size
 
@@ -63,7 +65,8 @@ failure demonstration, and `signoff run --early` on the placed database. It took
 | `make synth`, `make floorplan`, `make place` | the flow in `build/flow`, through global placement and its gate |
 | `make check-floorplan`, `make test-check-floorplan` | the floorplan and scan check, and its failure on a bad floorplan |
 | `make early` | `signoff run --early` on the global placement |
-| `make cts`, `make grt`, `make route`, `make gds` | clock tree, global route with the congestion check, detailed route, fill and GDS |
+| `make cts`, `make grt`, `make route`, `make final` | clock tree, global route with the congestion check, detailed route, fill and the final report |
+| `make eco`, `make gds` | the names ECO on the filled database, then its final report and GDS under `build/flow/results/asap7/snowstorm_che/eco` |
 | `make check-congestion`, `make test-check-congestion` | overflow and track use over the combining network, and its failure on a lowered limit |
 | `make own-checks`, `make test-own-checks` | scan shift simulation, four-state run, SLVT share and the floorplan check on the final database, and their failures on faulty inputs |
 | `make signoff` | the flow to GDS, the full `signoff` run and the own checks |
