@@ -103,6 +103,6 @@ include flow/signoff.mk
 
 signoff: gds
 	@status=0; \
-	signoff run signoff/snowstorm_che.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/snowstorm_che.toml -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory check-congestion own-checks test-own-checks || status=1; \
 	exit $$status

@@ -2,15 +2,17 @@
 
 OWN_BUILD = $(CURDIR)/build/own
 OWN_RESULTS = $(CURDIR)/build/flow/results/asap7/snowstorm_che/base
+OWN_FINAL = $(CURDIR)/build/flow/results/asap7/snowstorm_che/eco/6_final.odb
 
 # Newest stage database of the flow, and its scan-stitched netlist, written here if the flow has not written it
 OWN_STAGES = 6_final 5_route 4_cts 3_place 3_3_place_gp
 OWN_FOUND = $(wildcard $(OWN_STAGES:%=$(OWN_RESULTS)/%.odb))
+# The database that sign-off reads comes first, once the ECO stage has written it
 ifndef OWN_DATABASE
-OWN_DATABASE := $(if $(OWN_FOUND),$(shell ls -t $(OWN_FOUND) | head -n 1),$(OWN_RESULTS)/3_3_place_gp.odb)
+OWN_DATABASE := $(or $(wildcard $(OWN_FINAL)),$(if $(OWN_FOUND),$(shell ls -t $(OWN_FOUND) | head -n 1),$(OWN_RESULTS)/3_3_place_gp.odb))
 endif
 OWN_STAGE = $(basename $(notdir $(OWN_DATABASE)))
-OWN_NETLIST ?= $(or $(wildcard $(OWN_RESULTS)/$(OWN_STAGE).v),$(OWN_BUILD)/$(OWN_STAGE).v)
+OWN_NETLIST ?= $(or $(wildcard $(dir $(OWN_DATABASE))$(OWN_STAGE).v),$(OWN_BUILD)/$(OWN_STAGE).v)
 OWN_CHAINS ?= $(OWN_RESULTS)/scan_chains.txt
 
 .PHONY: scan-shift x-check check-vt check-floorplan-final own-checks test-own-checks
@@ -36,7 +38,7 @@ check-vt:
 
 # The floorplan check on the routed database, with the starting utilization from the floorplan
 check-floorplan-final:
-	CHECK_DESIGN=$(OWN_RESULTS)/6_final.odb CHECK_FLOORPLAN=$(OWN_RESULTS)/2_floorplan.odb \
+	CHECK_DESIGN=$(or $(wildcard $(OWN_FINAL)),$(OWN_RESULTS)/6_final.odb) CHECK_FLOORPLAN=$(OWN_RESULTS)/2_floorplan.odb \
 	  MAX_ROUTING_LAYER=$$($(ORFS) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p') \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl
 
