@@ -51,7 +51,8 @@ route: grt
 final:
 	$(ORFS) finish
 
-# Names ECO on the routed database, then the final report and the GDS again
+# ECOs on the routed database: names, then timing (see flow/eco_names.tcl and flow/eco_timing.tcl), then
+# the final report and the GDS again
 BASE_RESULTS = build/flow/results/asap7/snowstorm_che/base
 ECO_RESULTS = build/flow/results/asap7/snowstorm_che/eco
 
@@ -60,11 +61,12 @@ ECO_RESULTS = build/flow/results/asap7/snowstorm_che/eco
 eco: final
 	@$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(BASE_RESULTS)/6_1_fill.odb flow/eco_names.tcl
+$(ECO_RESULTS)/6_final.gds: $(BASE_RESULTS)/6_1_fill.odb flow/eco_names.tcl flow/eco_timing.tcl flow/checks.mk
 	mkdir -p $(ECO_RESULTS) build/flow/logs/asap7/snowstorm_che/eco
-	ECO_INPUT=$(BASE_RESULTS)/6_1_fill.odb ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
+	ECO_INPUT=$(BASE_RESULTS)/6_1_fill.odb ECO_OUTPUT=$(ECO_RESULTS)/6_0_names.odb \
 	  openroad -no_splash -exit flow/eco_names.tcl > build/flow/logs/asap7/snowstorm_che/eco/6_0_eco_names.log 2>&1
 	cp $(BASE_RESULTS)/6_1_fill.sdc $(BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=eco eco-timing
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 gds: eco
@@ -98,6 +100,7 @@ ci: model-test bench place check-floorplan test-check-floorplan early
 
 # Sign-off: the flow to GDS, the signoff command, then the project's own checks of the targets it does not measure
 include flow/signoff.mk
+include flow/views.mk
 
 .PHONY: signoff
 
@@ -105,4 +108,5 @@ signoff: gds
 	@status=0; \
 	signoff run signoff/snowstorm_che.toml -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory check-congestion own-checks test-own-checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status

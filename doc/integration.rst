@@ -11,18 +11,33 @@ covers what the integration team needs beyond them.
 Views
 =====
 
-The Makefile builds every view from the repository and the installed tools. The views of a run are written under
-``build/flow/results/asap7/snowstorm_che/base``.
+``make views`` builds every hand-off view from the repository and the installed tools, from the database after the
+ECOs (``build/flow/results/asap7/snowstorm_che/eco``), and writes them to ``build/views``.
 
-==========================  ==================================================================================
-View                        Source
-==========================  ==================================================================================
-netlist                     ``1_2_yosys.v`` after synthesis, the final netlist from the routed database
-LEF and GDS                 written from the routed database (``6_final.odb``, ``6_final.gds``)
-timing models               one Liberty file per corner (SS and FF), each written in a session with only that
-                            corner loaded, from an SDC without the port driving cell
-SDC                         ``constraints/func.sdc`` and ``constraints/shift.sdc``
-==========================  ==================================================================================
+==============================  ==================================================================================
+View                            Source
+==============================  ==================================================================================
+``snowstorm_che.gds``           the final GDS, as the flow streams it from the final database
+``snowstorm_che.lef``           ``write_abstract_lef -bloat_occupied_layers`` on the final database
+``snowstorm_che.v``             the final netlist, without physical-only cells
+``snowstorm_che.spef``          parasitics extracted by OpenRCX from the final database, as the flow's final report
+                                writes them
+``snowstorm_che_ss.lib``        timing model at the slow corner, written in a session with only the SS libraries
+                                loaded
+``snowstorm_che_ff.lib``        timing model at the fast corner, written in a session with only the FF libraries
+                                loaded
+``snowstorm_che.func.sdc``      the functional mode's constraints
+``snowstorm_che.shift.sdc``     the scan shift mode's constraints
+==============================  ==================================================================================
+
+The timing models are written from the functional mode's constraints with ``scan_en`` held low, without the port
+driving cell (the SoC gives its own drivers) and with no clock source latency, so that each model carries the
+block's own clock insertion delay. With both corners loaded in one session, the fast model would take the slow
+corner's clock-to-output delays and hide hold misses at the SoC level, which is why each corner has its own
+session.
+
+The eight ``fakeram_256x64`` cells are empty in the GDS: the kit has only the abstract (LEF and Liberty) of that
+memory, and the flow streams it as an empty cell.
 
 The timing of the SRAM macros rests on the kit's single typical view of ``fakeram_256x64``, which is derated by
 10% in both directions. Every figure that includes the macros is therefore an estimate.

@@ -478,7 +478,7 @@ scan shift                    100 MHz, ports at 30% of the period on each side
 port drive and load           ``BUFx2_ASAP7_75t_R`` driver, 5 fF load
 ============================  ============================================================================
 
-From these we get the margins of the paths that cross the boundary or meet a macro. Clock insertion delay,
+These give the margins of the paths that cross the boundary or meet a macro. Clock insertion delay,
 clock-to-output and setup times of the flops come out of these budgets.
 
 ================================  ===========  =============================================================

@@ -59,3 +59,24 @@ test-check-congestion:
 	grep -q "in use, above 10.0%" $(LOG_DIR)/check_congestion_limit.log || \
 	  { echo "test-check-congestion: the check failed, but not on the limit"; exit 1; }; \
 	echo "test-check-congestion: the check failed on the lowered limit, as it must"
+
+# Timing ECO on the routed database, after the names ECO (see eco_timing.tcl). Margins and the slow-corner
+# clock slew limit are in ps, the slew margin in percent.
+export ECO_SETUP_MARGIN ?= 25
+export ECO_HOLD_MARGIN ?= 15
+export ECO_SLEW_MARGIN ?= 10
+export ECO_CLOCK_SLEW ?= 70
+
+.PHONY: eco-timing
+
+eco-timing:
+	@mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(OBJECTS_DIR)
+	ECO_INPUT=$(RESULTS_DIR)/6_0_names.odb ECO_OUTPUT=$(RESULTS_DIR)/6_1_fill.odb ECO_WORK=$(OBJECTS_DIR) \
+	  $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/eco_timing.tcl 2>&1 | tee $(LOG_DIR)/6_0_eco_timing.log; \
+	exit $${PIPESTATUS[0]}
+
+# One corner of the hand-off timing views (see flow/views.mk)
+.PHONY: view-corner
+
+view-corner:
+	$(OPENROAD_CMD) -no_splash $(FLOW_DIR)/views.tcl

@@ -61,7 +61,7 @@ export PLACE_DENSITY = 0.50
 # Repair
 export HOLD_SLACK_MARGIN = 10
 
-# The stock report after each stage takes up to 8 minutes at this size. The hooks print the figures we use.
+# The stock report after each stage takes up to 8 minutes at this size. The hooks print the figures that the run records use.
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree

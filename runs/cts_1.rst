@@ -1,7 +1,7 @@
 Clock tree 1: scan chains and the clock tree on the placement of run 2
 ======================================================================
 
-We built the scan stitching and the clock tree stage on the database of :doc:`place_2` (87,780 cells
+The scan stitching and the clock tree stage were built on the database of :doc:`place_2` (87,780 cells
 after synthesis, the drift fit before its fix), so that the later stages were ready when the frozen RTL
 landed. The run used ``flow/scan_stitch.tcl`` after global placement, then the flow's own resize and
 detailed placement, then ``flow/clock_tree_setup.tcl``, the tree builder and ``flow/clock_tree_finish.tcl``.
@@ -38,9 +38,9 @@ already counted the registers behind these gates apart, and now counts the endpo
 Clock tree
 ----------
 
-We tried the stock tree builder first, with the banks' clock pins taken off the net. It puts the 96 clock
+The stock tree builder was tried first, with the banks' clock pins taken off the net. It puts the 96 clock
 gates on a tree of their own and balances that against the register tree with delay buffers, but only
-roughly. With our trunk from the west pin to the middle of the core in front of it, it added 49 delay
+roughly. With the project's trunk from the west pin to the middle of the core in front of it, it added 49 delay
 buffers and still left the gated branches 60 ps before to 45 ps after the free registers:
 
 .. list-table::
@@ -114,7 +114,7 @@ Global route on this database ended without overflow after one extra iteration::
     M7              657952           309            0.05%             0 /  0 /  0
     Total          5227648        836622           16.00%             0 /  0 /  0
 
-Setup started at -53.1 ps on 235 endpoints, again in the old drift fit. We stopped the run during that
+Setup started at -53.1 ps on 235 endpoints, again in the old drift fit. The run was stopped during that
 repair, since the frozen RTL had landed, so this run has no routed database.
 
 Not checked

@@ -76,7 +76,7 @@ The gate after global placement passed in the functional mode and failed in the 
 In the shift mode ``scan_en`` is held at 1. OpenSTA then passes no clock edge through the clock gates,
 whose test enable is ``scan_en``, so the registers behind them have no clock in this tool. And the D pins
 of the scan flops are deselected, so the paths from those registers end nowhere. Sign-off times the
-gated registers itself. We changed the gate to count these two kinds apart and to fail on any other
+gated registers itself. The gate was changed to count these two kinds apart and to fail on any other
 unconstrained endpoint::
 
     note: 2701 D pins of scan flops with SE held at 1 have no check

@@ -1,9 +1,8 @@
 Placement 2: the revised drift fit, through detailed placement
 ==============================================================
 
-The RTL had changed since the first run, the drift fit most (12,890 cells before, 8,689 now). We ran
-``make place`` with the gate changes of the first run, then the flow's own resize and detailed placement
-steps on the same database.
+The RTL had changed since the first run, the drift fit most (12,890 cells before, 8,689 now). ``make place`` ran with the gate changes of the first run, then the flow's own resize and
+detailed placement steps on the same database.
 
 Synthesis and floorplan
 -----------------------
@@ -85,7 +84,7 @@ The gate passed in both modes::
     note: 6648 endpoints are on registers behind clock gates whose test enable is held at 1
     Placement gate: passed in the shift mode
 
-We then fed the gate a broken copy of this database (one bank turned to R90 and left unfixed, a second moved
+The gate was then given a broken copy of this database (one bank turned to R90 and left unfixed, a second moved
 onto the rows, the VDD special wiring removed) and a copy of ``func.sdc`` with a misspelt port and a missing
 output delay. Every fault was caught::
 

@@ -8,8 +8,8 @@ routed and filled databases byte for byte (sha1 prefixes c4d83bdb01f72506b50f fo
 5194ce183c0a5ca46182 for 6_1_fill in both builds), in 2 h 42 min.
 
 The first sign-off runs on that database failed to read the final netlist. The clock tree scripts name 203 buffers
-like the nets they drive, so Yosys rejected the Verilog and 193 clock nets lost their parasitics in SPEF. We added a
-names ECO (``make eco``, ``flow/eco_names.tcl``) that renames those buffers and writes the final report and GDS again
+like the nets they drive, so Yosys rejected the Verilog and 193 clock nets lost their parasitics in SPEF. A
+names ECO (``make eco``, ``flow/eco_names.tcl``) now renames those buffers and writes the final report and GDS again
 under FLOW_VARIANT eco. Sign-off now reads that database.
 
 Results
