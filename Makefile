@@ -69,23 +69,7 @@ $(ECO_RESULTS)/6_final.gds: $(BASE_RESULTS)/6_1_fill.odb flow/eco_names.tcl flow
 	$(ORFS) FLOW_VARIANT=eco eco-timing
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
-# A second round of the timing ECO on the first round's routed database, under FLOW_VARIANT eco2. Its input
-# is copied to the name that the ECO target reads (6_0_names.odb).
-ECO2_RESULTS = build/flow/results/asap7/snowstorm_che/eco2
-
-.PHONY: eco2
-
-eco2: eco
-	@$(MAKE) --no-print-directory $(ECO2_RESULTS)/6_final.gds
-
-$(ECO2_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds flow/eco_timing.tcl flow/checks.mk
-	mkdir -p $(ECO2_RESULTS) build/flow/logs/asap7/snowstorm_che/eco2
-	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO2_RESULTS)/6_0_names.odb
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc $(ECO2_RESULTS)/
-	$(ORFS) FLOW_VARIANT=eco2 eco-timing
-	$(ORFS) FLOW_VARIANT=eco2 do-6_final.sdc do-6_report do-gds
-
-gds: eco2
+gds: eco
 
 # Overflow and track use over the combining network, at the global route
 check-congestion:

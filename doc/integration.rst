@@ -12,7 +12,7 @@ Views
 =====
 
 ``make views`` builds every hand-off view from the repository and the installed tools, from the database after the
-two rounds of ECO (``build/flow/results/asap7/snowstorm_che/eco2``), and writes them to ``build/views``.
+ECOs (``build/flow/results/asap7/snowstorm_che/eco``), and writes them to ``build/views``.
 
 ==============================  ==================================================================================
 View                            Source

@@ -2,7 +2,7 @@
 
 OWN_BUILD = $(CURDIR)/build/own
 OWN_RESULTS = $(CURDIR)/build/flow/results/asap7/snowstorm_che/base
-OWN_FINAL = $(CURDIR)/build/flow/results/asap7/snowstorm_che/eco2/6_final.odb
+OWN_FINAL = $(CURDIR)/build/flow/results/asap7/snowstorm_che/eco/6_final.odb
 
 # Newest stage database of the flow, and its scan-stitched netlist, written here if the flow has not written it
 OWN_STAGES = 6_final 5_route 4_cts 3_place 3_3_place_gp

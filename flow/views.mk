@@ -1,17 +1,17 @@
 # Hand-off views of the final database: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC
 
-VIEW_RESULTS = build/flow/results/asap7/snowstorm_che/eco2
+VIEW_RESULTS = build/flow/results/asap7/snowstorm_che/eco
 VIEWS = build/views
 
 .PHONY: views
 
 # Each Liberty view is written in a session of its own (see flow/views.tcl)
-views: eco2
+views: eco
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS)/view.sdc
 	grep -q at_mean_arrival $(VIEWS)/view.sdc
 	for corner in slow fast; do \
-	  $(ORFS) FLOW_VARIANT=eco2 view-corner VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(VIEWS) \
+	  $(ORFS) FLOW_VARIANT=eco view-corner VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(VIEWS) \
 	    VIEW_DATABASE=$(CURDIR)/$(VIEW_RESULTS)/6_final.odb VIEW_SPEF=$(CURDIR)/$(VIEW_RESULTS)/6_final.spef \
 	    VIEW_SDC=$(CURDIR)/$(VIEWS)/view.sdc \
 	    VIEW_LEF=$$( [ $$corner = slow ] && echo $(CURDIR)/$(VIEWS)/snowstorm_che.lef ) \

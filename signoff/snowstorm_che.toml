@@ -23,8 +23,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [files]
 synth = "build/flow/results/asap7/snowstorm_che/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/snowstorm_che/eco2/6_final.odb"
-gds = "build/flow/results/asap7/snowstorm_che/eco2/6_final.gds"
+odb = "build/flow/results/asap7/snowstorm_che/eco/6_final.odb"
+gds = "build/flow/results/asap7/snowstorm_che/eco/6_final.gds"
 
 # The SoC's upper grid crosses the block at a quarter and three quarters of its height and lands on every M9 strap there
 [power]
