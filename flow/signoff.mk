@@ -75,7 +75,7 @@ test-swapped-chains: $(OWN_NETLIST)
 # Chain 3 cut at its first flop, whose scan input is left open
 test-cut-chain: $(OWN_NETLIST)
 	@mkdir -p $(OWN_TEST)
-	@sed 's/\.SI(scan_in_buffered_3)/.SI()/' $(OWN_NETLIST) > $(OWN_TEST)/cut_chain.v
+	@python3 scripts/cut_chain.py --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) --chain 3 --out $(OWN_TEST)/cut_chain.v
 	@! cmp -s $(OWN_NETLIST) $(OWN_TEST)/cut_chain.v
 	@$(call own_expect,cut_chain,chain 3: position 0 holds x,python3 scripts/scan_shift.py \
 	  --netlist $(OWN_TEST)/cut_chain.v --chains $(OWN_CHAINS) --build $(OWN_TEST)/cut_chain)
