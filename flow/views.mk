@@ -25,3 +25,12 @@ views: eco
 	mv $(VIEWS)/snowstorm_che_slow.lib $(VIEWS)/snowstorm_che_ss.lib
 	mv $(VIEWS)/snowstorm_che_fast.lib $(VIEWS)/snowstorm_che_ff.lib
 	@ls -l $(VIEWS)
+
+# Routed layout picture for the README, from the final database
+.PHONY: routed-picture
+
+routed-picture: eco
+	@mkdir -p $(VIEWS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DESIGN=$(VIEW_RESULTS)/6_final.odb PICTURE_FILE=$(VIEWS)/layout_routed.png \
+	  openroad -no_splash -exit flow/picture_routed.tcl
+	magick $(VIEWS)/layout_routed.png -resize 1200x -strip doc/img/layout_routed.png

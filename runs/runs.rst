@@ -75,3 +75,30 @@ of routing tiles over capacity before the clock tree, and the global router's ov
      - 0 (global route)
      - not routed
      - 90,919 cells placed, 386.64 x 96.66
+   * - :doc:`route_1`
+     - 83,981
+     - detailed route, fill, GDS; sign-off at SS, TT and FF (signoff_eco_1)
+     - -46.4 at SS, sign-off
+     - -811.8 at SS, sign-off
+     - -8.6 at FF, sign-off
+     - 0 (global route)
+     - 0 router, DRC pass
+     - 90,919 cells placed, 475,272 um of wire
+   * - :doc:`eco_1`
+     - 83,981
+     - timing ECO, incremental detailed route (crashed)
+     - +25.1 before routing, the ECO's view
+     - 0 before routing
+     - +8.1 before routing
+     - not read
+     - 2,179,967 after the first iteration
+     - 2,340 new cells, 95 resized
+   * - :doc:`signoff_1`
+     - 83,973 (sign-off's count)
+     - timing ECO with a full detailed route, GDS, whole sign-off
+     - -12.05 at SS, sign-off
+     - -41.3 at SS, sign-off
+     - -5.12 at FF, sign-off
+     - 0 (global route)
+     - 0 router, DRC pass
+     - 93,259 cells placed, 477,060 um of wire

@@ -7,41 +7,46 @@ the bundle, folds the derotation into an 8 × 8 Wiener table and combines the sl
 cycle. It is one flat ASAP7 hard macro, `snowstorm_che`, with one clock (`core_clk`, 1,105.92 MHz), AXI4-Stream
 ports and eight 256 × 64 SRAM macros, implemented with OpenROAD-flow-scripts.
 
-![Routed layout after the names ECO, run route_1](doc/img/layout_routed.png)
+![Routed layout after the timing ECO, run signoff_1](doc/img/layout_routed.png)
 
 The design is **not signed off**. The RTL is frozen (commit c544079) and passes its testbench bit-exact against the
-reference model. The frozen RTL is routed with zero router violations, and its GDS passes DRC and LVS in `signoff`
-(run route_1). Sign-off still fails on setup at SS (-46.4 ps), hold at FF (-8.6 ps), slew, one clock pin's slew and
-the rtl check (run signoff_eco_1, commit 4f55e54). Every miss is listed in `signoff/pending`. The hand-off LEF and
-Liberty views, a whole `signoff` run with `--record`, and the own checks on the final database are open.
+reference model. `make signoff` ran from a clean clone (run signoff_1, flow and ECO of commit e77ceff, own-check
+tests of commit 505a6fb): the frozen RTL routes with zero router violations, its GDS passes DRC and LVS, and 23
+`signoff` checks pass. The verdict is SIGNOFF FAIL. Setup at SS misses by 12.05 ps on 7 endpoints, hold at FF by
+5.12 ps on one endpoint, 28 pins exceed the slew limit at FF, and the rtl check does not pair every register. The
+`clocks` check failed only on a pending row that no longer matched a miss; that row is now removed. Every miss is
+listed in `signoff/pending`, and `runs/signoff.csv` is the run's record.
 
 ## Targets and results
 
-Implementation figures in rows that name route_1 or signoff_eco_1 come from `runs/route_1.rst` (flow of commit
-8939809, names ECO and sign-off settings of commit 4f55e54). Bench figures are from `signoff run signoff/snowstorm_che.toml --only lock,design,bench,coverage,mutants` in the CI
-run of commit 8939809. Implementation figures are from runs place_3 and cts_2 (`runs/`) on the frozen RTL
-(commit c544079) with the flow of commit 8939809. The flow's view times `scan_en` as a free input; sign-off holds
-it by case analysis.
+Rows that name signoff_1 come from `runs/signoff_1.rst`: the whole `signoff run` and the own checks of
+`make signoff` in a clean clone, flow of commit 51264fc and ECO of commit e77ceff. Rows that name place_3 or cts_2
+come from those run records, on the frozen RTL (commit c544079) with the flow of commit 8939809. The flow's view
+times `scan_en` as a free input; sign-off holds it by case analysis.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| core_clk, setup at SS with OCV and 27 ps uncertainty | 904.22 ps, WNS ≥ 0 | -46.4 ps extracted (54 endpoints); TT +152 ps, FF +229 ps | signoff_eco_1 |
-| hold at SS and FF, 8 ps uncertainty | WNS ≥ 0 | SS +13.5 ps, FF -8.6 ps (78 endpoints, bank write data), both modes | signoff_eco_1 |
-| clock tree | banks' clocks about 50 ps ahead of their registers | register latency 643 to 729 ps at SS (spread 85 ps); banks 37 to 79 ps ahead | cts_2 |
-| scan shift mode | 100 MHz, eight chains | 8 chains of 1,419 to 1,420 flops; shift simulation passed on the stitched netlist of cts_1; not timed after the tree | cts_1, cts_2 |
-| I/O budgets (in 360 ps, out 400 ps, reset 450 ps) | from the mean clock arrival | `signoff --early` passes sdc, constrained, exceptions | CI |
+| core_clk, setup at SS with OCV and 27 ps uncertainty | 904.22 ps, WNS ≥ 0 | -12.05 ps (7 endpoints, from `s_axis_tuser[1]`); TT +158.5 ps, FF +228.8 ps | signoff_1 |
+| hold at SS, TT and FF, 8 ps uncertainty | WNS ≥ 0 | SS +12.6 ps, TT +17.5 ps, FF -5.12 ps (1 endpoint), both modes | signoff_1 |
+| scan shift mode | 100 MHz, eight chains | setup +6,443.7 ps at SS; 8 chains of 1,419 to 1,420 flops, shift simulation passes on the final netlist | signoff_1 |
+| clock tree | banks' clocks about 50 ps ahead of their registers | latency 622 ps at SS, skew 95 ps, port skew 38.5 ps; clock slew 56.3 ps at TT (limit 60); banks 37 to 79 ps ahead | signoff_1, cts_2 |
+| data slew | Liberty's 0.32 ns | SS and TT pass; FF 28 pins over, worst 0.339 ns | signoff_1 |
+| I/O budgets (in 360 ps, out 400 ps, reset 450 ps) | from the mean clock arrival | sdc, constrained and exceptions pass | signoff_1 |
 | outline | 4:1, 46% starting utilization | core 386.64 × 96.66 µm, die 395.28 × 98.82 µm, 45.96% at the floorplan | place_3 |
-| placed cells | about 50,000 planned (limit 100,000) | 83,981 after synthesis; 90,919 placed after the tree and repair | cts_2 |
-| drain of an 8-slot bundle | ≤ 8,192 cycles | 8,191 | bench, test=workload |
-| first estimate after the closing beat | ≤ 200 cycles | 124 worst over all runs | bench |
-| bit-exact against the model | every beat | 12 of 12 runs pass | bench |
-| coverage | 90% lines and branches | 99.15% lines, 98.43% branches | signoff coverage |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | signoff mutants |
-| routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, routing check passes | route_1 |
-| congestion over the combining network | zero overflow, ≤ 85% per layer | overflow 0, at most 23.4% (M2) at global route | cts_2 |
-| static IR drop | 3% per rail, 2.5 mW per SRAM | 2.03% (14.2 mV); SRAMs 3.1 mW each from Liberty at the workload; total 52.9 mW at TT | signoff_eco_1 |
-| SLVT share | ≤ 32% of cells | 18.59% of 81,422 cells at global placement | place_3 |
-| DRC and LVS | clean | DRC and LVS pass; router 0 violations; 475,272 µm of wire | route_1 |
+| placed cells | about 50,000 planned (limit 100,000) | 83,973 after synthesis (sign-off's count); 93,259 placed after the ECO | signoff_1 |
+| drain of an 8-slot bundle | ≤ 8,192 cycles | 8,191 | signoff_1 bench |
+| first estimate after the closing beat | ≤ 200 cycles | 124 worst over all runs | signoff_1 bench |
+| bit-exact against the model | every beat | bench and gatesim pass | signoff_1 |
+| coverage | 90% lines and branches | 99.12% lines, 98.42% branches | signoff_1 |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | signoff_1 |
+| routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, routing check passes, 0 router violations, 477,060 µm | signoff_1 |
+| congestion over the combining network | zero overflow, ≤ 85% per layer | overflow 0, at most 23.4% (M2) at global route | signoff_1 |
+| static IR drop | 3% per rail, 2.5 mW per SRAM | 2.03% on VSS (14.2 mV), 1.74% on VDD; SRAMs 3.1 mW each from Liberty at the workload | signoff_1 |
+| power | none set | 52.94 mW at TT on the workload | signoff_1 |
+| SLVT share | ≤ 32% of cells | 16.74% of 93,259 cells | signoff_1 |
+| DRC and LVS | clean | both pass | signoff_1 |
+| RTL against the final netlist | proved or simulated equal | fails: m_axis_tuser[0] and 792 register next states (149 RTL registers unpaired) | signoff_1 |
+| four-state run | no control output unknown after reset | passes on the RTL, fails on the final netlist (`scan_out`, `m_axis_tdata`) | signoff_1 |
 
 ## Size
 
@@ -66,13 +71,16 @@ failure demonstration, and `signoff run --early` on the placed database. It took
 | `make check-floorplan`, `make test-check-floorplan` | the floorplan and scan check, and its failure on a bad floorplan |
 | `make early` | `signoff run --early` on the global placement |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global route with the congestion check, detailed route, fill and the final report |
-| `make eco`, `make gds` | the names ECO on the filled database, then its final report and GDS under `build/flow/results/asap7/snowstorm_che/eco` |
+| `make eco`, `make gds` | the ECOs on the filled database, under `build/flow/results/asap7/snowstorm_che/eco`: names (`flow/eco_names.tcl`), then timing (`flow/eco_timing.tcl`: slew, clock slew, setup and hold repair with OpenRCX parasitics, then every signal net routed again), then the final report and the GDS |
 | `make check-congestion`, `make test-check-congestion` | overflow and track use over the combining network, and its failure on a lowered limit |
 | `make own-checks`, `make test-own-checks` | scan shift simulation, four-state run, SLVT share and the floorplan check on the final database, and their failures on faulty inputs |
-| `make signoff` | the flow to GDS, the full `signoff` run and the own checks |
+| `make signoff` | the flow to GDS with the ECOs, the full `signoff` run with `--record`, the congestion check, the own checks and their failure tests, and the hand-off views; about 3 hours on 8 threads from a clean checkout |
+| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty at SS and FF (one session per corner), netlist, SPEF and SDC (see `doc/integration.rst`) |
+| `make routed-picture` | the routed layout picture `doc/img/layout_routed.png` from the final database |
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with
-OpenROAD and Yosys (read_slang), Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and jq. `build/` holds
+OpenROAD and Yosys (read_slang), Verilator, Icarus Verilog, KLayout, Python 3 with pytest, jq, and ImageMagick for
+the pictures. `build/` holds
 every result and is not committed.
 
 The block is one flat level, so there is no hierarchy, no budget split between levels and no flat-timing script.
@@ -97,21 +105,36 @@ The block is one flat level, so there is no hierarchy, no budget split between l
 
 ## Open items
 
-- Detailed route, fill, GDS, the hand-off views (LEF, Liberty at SS and FF, SPEF) and the ECO stage have not run.
-  Global route of the frozen RTL is clean, so detailed routing is the next run.
-- `make signoff` has not run to the end, so there is no extracted timing in either mode, and no power, IR drop,
-  DRC, LVS, equivalence or crossing result. `signoff/pending` lists the one measured miss of the own checks.
-- The four-state check fails on the stitched placed netlist (`signoff/pending`): `scan_out` is unknown after reset
+Figures are from run signoff_1 unless stated.
+
+- Setup at SS: -12.05 ps on 7 endpoints, worst from `s_axis_tuser[1]` to `ingress/cr_valid`, where a 104 ps delay
+  cell that the timing ECO's hold repair added now costs setup. The ECO took setup from -46.4 ps (54 endpoints) to
+  this, but it routes every signal net again after its repair, which moved some paths by up to about 30 ps.
+- Hold at FF: -5.12 ps on one endpoint (`combiner/acc_i[30]` to `egress/in_i[30]`) in both modes. The banks'
+  write-data misses of the first sign-off run are closed.
+- Slew at FF: 28 pins over 0.32 ns, worst 0.339 ns; SS and TT pass.
+- A second ECO round on the routed ECO database stopped at its first repair with EST-0104 (`runs/eco_2.rst`). The
+  script reads the parasitics again only when it changed a clock driver; the fix (start the incremental global
+  route before the first extraction) is not yet in `flow/eco_timing.tcl`, because committing it would change the
+  round whose figures are above.
+- The rtl check pairs 149 RTL registers with no netlist register and fails on `m_axis_tuser[0]` and 792 register
+  next states, while equivalence (final against synthesized netlist) and gate-level simulation pass. Not yet
+  traced to a cause.
+- The four-state check passes on the RTL and fails on the final netlist: `scan_out` is unknown after reset
   because each chain ends on a datapath flop without reset, and `m_axis_tdata` shows unknowns spread from unreset
-  datapath registers of the drift fit, although two-state runs of that netlist from zeros, ones and random starts
-  match the model on every beat. It passes on the RTL.
-- Hold after the global-route repair and the shift mode after the tree were not read.
+  datapath registers of the drift fit, although two-state runs of the placed netlist from zeros, ones and random
+  starts match the model on every beat (run cts_1).
+- The ECO's clock slew limit (`ECO_CLOCK_SLEW`, 70 ps at SS) is looser than sign-off's 60 ps at TT scaled by the
+  6% that one pin showed between the corners; it held this time (56.3 ps at TT) only because the one split net was
+  the worst.
 - The cell count is 1.7 times the plan (see Size).
 - Two mutants of the 'all' draw survive: an inverted clock on one weight clock gate (no functional test can see a
-  half-cycle-early load of a weight that is read much later) and a carry term of the fit's final adder that the
-  prover did not settle in time. Two control mutants survive: an equivalent one in the correlator and an
+  half-cycle-early load of a weight that is read much later) and an inverted bit of a carry-lookahead term in the
+  correlator's bound logic. Two control mutants survive: a stuck condition in the correlator's test step and an
   off-by-one in the close permit's read threshold, which the specification does not state exactly enough at the
   ports to test.
-- CI takes about 30 minutes on 5 to 6 threads, above the 20-minute aim, mostly synthesis and global placement.
-- Timing of the SRAM macros rests on the kit's single typical view, derated by 10%, so every figure that includes
-  them is an estimate.
+- CI takes about 26 to 30 minutes on 5 threads, above the 20-minute aim, mostly synthesis and global placement.
+- Timing and power of the SRAM macros rest on the kit's single typical view, derated by 10%, so every figure that
+  includes them is an estimate. The GDS holds the SRAM cells empty, since the kit has only their abstract.
+- `lock` was N/A in run signoff_1 because the clone had no copy of the locked limits beside it; in this checkout
+  `signoff run --only lock,design` passes (commit 505a6fb).
