@@ -33,3 +33,40 @@ and repaired far less than the first round::
     [INFO RSZ-0051] Resized 33 instances: 7 up, 0 up match, 0 down, 26 VT
     [INFO RSZ-0032] Inserted 190 hold buffers.
     ECO timing: 212 new cells, 30 resized, 0 moved, 0 removed (fill cells aside); 494 nets to route again
+
+The detailed router again routed every signal net and ended with 0 violations after its fourth iteration, in
+50 min with a 36.2 GB peak. The trial's own extraction after routing::
+
+    ECO timing: after
+      slow: setup WNS 1.04 ps, TNS 0.0 ps; hold WNS 17.50 ps, TNS 0.0 ps
+      fast: setup WNS 219.76 ps, TNS 0.0 ps; hold WNS 9.72 ps, TNS 0.0 ps
+      slew violations 16, capacitance violations 0
+      worst clock slew at a register or bank 59.4 ps at bank[7].ram/wdata_q[0]$_DFF_P_/CLK (slow corner)
+
+``signoff run --only slack,electrical,clocks,parasitics`` on the trial's routed database (6_1_fill.odb, with a
+scratch copy of the configuration that named that database and no pending rows; no final report, GDS or other
+check) gave::
+
+    FAIL  electrical   11 of 13 items passed, 216 s
+            fail slew/func/FF: 16 pins over; worst combiner/_43837_/A 0.3257 ns (at most 0.32), ...
+    PASS  parasitics   3 of 3 items passed, 220 s
+    FAIL  slack        35 of 36 items passed, 220 s
+            fail setup/func/SS: -0.006032 ns (at least 0), m_axis_tready to egress/out_user[1]$_SDFFE_PP0P_/D;
+            1 of 23391 endpoints miss, by 0.006032 ns in all
+    PASS  clocks       10 of 10 items passed, 382 s
+    figures: period_ns=0.90422 setup_slack_ns=-0.006032 hold_slack_ns=0.013201
+
+Hold then passes at every corner in both modes (+13.2 ps), the clock checks pass, one input path misses setup by
+6.0 ps and 16 pins miss the slew limit at FF by up to 5.7 ps. These figures are from a trial outside the build,
+not from a sign-off run.
+
+Diagnosis for the next round
+----------------------------
+
+- Port paths read 7 to 8 ps better in the ECO than in sign-off (+1.04 against -6.03 ps here, -3.92 against
+  -12.05 ps in signoff_1). The ECO reads the SDC before any parasitics are loaded, so its port budgets, which
+  follow the mean clock arrival at the registers, come from a clock tree without wires. Reading the SDC again
+  after the extraction should bring the two together.
+- The slew misses at FF are the 112 loads of ``combiner/net19197``, which one ``BUFx24`` (``combiner/wire19198``)
+  drives. The largest buffer cannot be sized up, so the net needs its loads split, as the ECO already does for
+  clock nets.

@@ -113,10 +113,13 @@ Figures are from run signoff_1 unless stated.
 - Hold at FF: -5.12 ps on one endpoint (`combiner/acc_i[30]` to `egress/in_i[30]`) in both modes. The banks'
   write-data misses of the first sign-off run are closed.
 - Slew at FF: 28 pins over 0.32 ns, worst 0.339 ns; SS and TT pass.
-- A second ECO round on the routed ECO database stopped at its first repair with EST-0104 (`runs/eco_2.rst`). The
-  script reads the parasitics again only when it changed a clock driver; the fix (start the incremental global
-  route before the first extraction) is not yet in `flow/eco_timing.tcl`, because committing it would change the
-  round whose figures are above.
+- A second ECO round on the routed ECO database stopped at its first repair with EST-0104 (`runs/eco_2.rst`): the
+  script reads the parasitics again only when it changed a clock driver. A trial of the fix (start the incremental
+  global route before the first extraction), outside the build, routed clean, and sign-off's slack, electrical and
+  clocks checks on it read hold +13.2 ps at every corner, setup -6.0 ps on one input path and 16 slew misses at FF
+  (up to 5.7 ps over). The fix is not yet in `flow/eco_timing.tcl`, because committing it would change the round
+  whose figures are above. The same record names the two causes left: the ECO reads its port budgets before any
+  parasitics are loaded, and one `BUFx24` drives 112 loads in the combiner.
 - The rtl check pairs 149 RTL registers with no netlist register and fails on `m_axis_tuser[0]` and 792 register
   next states, while equivalence (final against synthesized netlist) and gate-level simulation pass. Not yet
   traced to a cause.
