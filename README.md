@@ -60,7 +60,8 @@ two taps would save about 8,000 cells but double the drain to 16,384 cycles, abo
 
 The test command is `make ci`. It runs the reference model's unit tests, the sign-off command's lock, design, bench,
 coverage and mutants checks, the flow through global placement with its placement gate, the floorplan check and its
-failure demonstration, and `signoff run --early` on the placed database. It took 28 minutes on 5 threads.
+failure demonstration, and `signoff run --early` on the placed database. On 5 threads it took 15.0 minutes at
+commit 505a6fb and 13.6 minutes at commit 37a90a1.
 
 | Target | What it does |
 | --- | --- |
@@ -136,7 +137,6 @@ Figures are from run signoff_1 unless stated.
   correlator's bound logic. Two control mutants survive: a stuck condition in the correlator's test step and an
   off-by-one in the close permit's read threshold, which the specification does not state exactly enough at the
   ports to test.
-- CI takes about 26 to 30 minutes on 5 threads, above the 20-minute aim, mostly synthesis and global placement.
 - Timing and power of the SRAM macros rest on the kit's single typical view, derated by 10%, so every figure that
   includes them is an estimate. The GDS holds the SRAM cells empty, since the kit has only their abstract.
 - `lock` was N/A in run signoff_1 because the clone had no copy of the locked limits beside it; in this checkout
