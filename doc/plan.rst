@@ -509,6 +509,12 @@ The outline is a 4:1 rectangle at 46% starting utilization, counting the macros.
 estimate. The first synthesis replaces the cell area, the outline is fixed at RTL freeze, and the implementation
 runs fill in the measured figures.
 
+The planned size was too small. Trial synthesis at four combining taps gave about 84,000 cells (83,981 at RTL
+freeze), not 50,000, because the correlator's six products per estimate, the weight generator's pipelined CORDIC and
+the scan flops were each larger than their estimates. The outline fixed at RTL freeze keeps the 4:1 shape and the
+46% starting utilization with the measured cell area, which gives a core of 386.64 × 96.66 µm and a die of
+395.28 × 98.82 µm (39,062 µm²). The table below is the first estimate and is kept for the derivation.
+
 ==================================  ======================  ==============================================
 Item                                Size                    Derivation
 ==================================  ======================  ==============================================

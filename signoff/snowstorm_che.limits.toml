@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned about 50,000 placed cells; the bar is twice that, since synthesis settings alone move the count by half
+# planned about 50,000 placed cells; trial synthesis at four combining taps gave 83,981, and the bar stays here
 cells = 100000
 
 [limits]
@@ -59,3 +59,8 @@ max = 8192
 [[goal]]
 figure = "bench_max_first_out_latency_cycles"
 max = 200
+
+# outline fixed at RTL freeze: 4:1 at 46% starting utilization, die 395.28 x 98.82 um
+[[goal]]
+figure = "die_area_um2"
+max = 39062
