@@ -236,9 +236,10 @@ for {set round 0} {$round < 4} {incr round} {
 pad $bank_entries bank
 
 # Clock gates
-# The tree builder gives the gates a tree of their own and balances it against the register tree only
-# roughly, so the registers behind one gate arrive up to 50 ps before or after the free ones. Each branch
-# is brought to the latest of them by delay buffers, ahead of each gate and at the root of the register tree.
+# The gates stand as sinks of the register tree and drive their registers directly, so their registers
+# arrive within some 20 ps of the free ones. A gate whose registers lead the free registers' mean by more
+# than half a delay step gets delay buffers ahead of it. Late gates are left alone: a buffer at the root of
+# the register tree would delay every register.
 estimate_parasitics -placement
 set register_latency [measure [clock_pins $::free_registers]]
 set latest $register_latency
@@ -249,12 +250,8 @@ puts [format "Clock tree: free registers at %.1f ps, the latest gated branch at 
 
 set entries [dict create]
 dict for {gate registers} $gated {
-  dict set entries [$gate findITerm CLK] [list $latest [clock_pins $registers]]
+  dict set entries [$gate findITerm CLK] [list $register_latency [clock_pins $registers]]
 }
-set path [path_to_root [[[lindex $::free_registers 0] findITerm CLK] getNet]]
-set below_trunk [expr {[lsearch -exact -index 0 $path $::clock_trunk_end] - 1}]
-set root_pin [[driver_of [lindex $path $below_trunk 0]] findITerm A]
-dict set entries $root_pin [list $latest [clock_pins $::free_registers]]
 pad $entries branch
 detailed_placement
 estimate_parasitics -placement
@@ -286,16 +283,64 @@ dict for {iterm registers} $bank_registers {
     [[$iterm getInst] getName] $clock [expr {[measure [clock_pins $registers]] - $clock}]]
 }
 
+# Scan chains again, so that each link stays on one clock net where it can
+source $::env(SNOWSTORM_SCAN_STITCH)
+
+# Common path and clock cells
+set common 0
+set net $::port_net
+while {1} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    break
+  }
+  incr common
+  set net [[[lindex $loads 0] getInst] findITerm Y]
+  if {$net eq "NULL" || [$net getNet] eq "NULL"} {
+    break
+  }
+  set net [$net getNet]
+}
+set clock_cells 0
+set clock_gates 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+    incr clock_cells
+  }
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    incr clock_gates
+  }
+}
+puts [format "Clock tree: common path of %d cells from the pin, %d clock buffers, %d clock gates" \
+  $common $clock_cells $clock_gates]
+
 # Timing repair at both corners, with the port budgets taken from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SNOWSTORM_SDC)
 estimate_parasitics -placement
 set before [llength [$block getInsts]]
 repair_timing_helper
-puts "Clock tree: timing repair added [expr {[llength [$block getInsts]] - $before}] cells"
+set hold_cells 0
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]] || [string match */hold* [$inst getName]]} {
+    incr hold_cells
+  }
+}
+puts "Clock tree: timing repair added [expr {[llength [$block getInsts]] - $before}] cells, $hold_cells of them hold buffers"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts [format "Clock tree: %s corner, setup WNS %.2f ps TNS %.1f ps, hold WNS %.2f ps TNS %.1f ps" $corner \
+    [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+    [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+    [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+    [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+}

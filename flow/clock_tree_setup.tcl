@@ -24,15 +24,112 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: [llength $::bank_clock_pins] bank clock pins taken off the tree"
 
+# Clock gates split by location
+# A gate with hundreds of registers behind it gets a deep tree of its own, which the tree builder can only
+# balance by delay buffers on every other branch. Each gate is cloned until every copy clocks at most
+# CLOCK_GATE_FANOUT registers that lie together, and the copies then stand as sinks of the tree beside the
+# leaf buffers.
+proc sink_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [list $x $y]
+}
+
+proc split_sinks {sinks limit} {
+  set count [llength $sinks]
+  set groups [expr {int(ceil(double($count) / $limit))}]
+  if {$groups <= 1} {
+    return [list $sinks]
+  }
+  set located {}
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [sink_location $iterm] x y
+    lappend located [list $iterm $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set located [lsort -integer -index $index $located]
+  set first [expr {round(double($count) * ($groups / 2) / $groups)}]
+  set low {}
+  set high {}
+  foreach entry [lrange $located 0 [expr {$first - 1}]] {
+    lappend low [lindex $entry 0]
+  }
+  foreach entry [lrange $located $first end] {
+    lappend high [lindex $entry 0]
+  }
+  return [concat [split_sinks $low $limit] [split_sinks $high $limit]]
+}
+
+proc place_at_centre {inst sinks} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $sinks {
+    lassign [sink_location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  $inst setLocation [expr {int($sum_x / [llength $sinks])}] [expr {int($sum_y / [llength $sinks])}]
+  $inst setPlacementStatus PLACED
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set gate_master [$db findMaster $::env(CLOCK_GATE_MASTER)]
+set clones 0
+foreach gate $gates {
+  $gate swapMaster $gate_master
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $gate} {
+      lappend sinks $iterm
+    }
+  }
+  set groups [split_sinks $sinks $::env(CLOCK_GATE_FANOUT)]
+  place_at_centre $gate [lindex $groups 0]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set name "[$gate getName]_clone_$index"
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_at_centre $clone $group
+    incr clones
+  }
+}
+puts "Clock tree: [llength $gates] clock gates, $clones copies added for at most $::env(CLOCK_GATE_FANOUT) registers each"
+
 # Trunk
 # It starts at the pin, runs east in the band under the western banks and ends at the middle of the core,
-# where the tree starts. Buffers stand every 50 um.
+# where the tree starts. Buffers stand every CLOCK_TRUNK_STEP um.
 set trunk_master [$db findMaster $::env(CLOCK_TRUNK_BUFFER)]
 set pin_box [[lindex [$port getBPins] 0] getBBox]
 set trunk_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set step [expr {50 * $dbu}]
+set step [expr {$::env(CLOCK_TRUNK_STEP) * $dbu}]
 set stops [expr {int(ceil(double($middle_x - [$core xMin]) / $step)) + 1}]
 
 set sinks [$clock_net getITerms]

@@ -1,4 +1,4 @@
-# Eight scan chains through every scan flop, ordered by location
+# Eight scan chains through every scan flop, ordered by location. Run again once the clock tree is built.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -6,15 +6,21 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set chains 8
 
-# Scan flops by location, with the clock gate that drives each, if any
-proc clock_gate_of {inst} {
+# Scan flops by location, with the cell that drives each one's clock: a clock gate before the tree is
+# built, a leaf buffer or a gate copy after
+proc clock_driver_of {inst} {
   set net [[$inst findITerm CLK] getNet]
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm isOutputSignal]} {
       return [[$iterm getInst] getName]
     }
   }
   return ""
+}
+
+# Registers with a synchronous reset keep Yosys's cell type in their names
+proc has_reset {inst} {
+  return [string match {*$_SDFF*} [$inst getName]]
 }
 
 set flops {}
@@ -22,7 +28,7 @@ foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-      [clock_gate_of $inst]]
+      [clock_driver_of $inst]]
   }
 }
 if {[llength $flops] < $chains} {
@@ -42,40 +48,64 @@ proc split_even {items parts} {
 }
 
 # Order
-# Chain i takes the i-th of eight bands of equal flop count from the south. Within its band it runs east
-# along the lower quarter, west along the next, east and west again, so it starts and ends at the west
-# edge, where scan_in and scan_out are. Along each quarter, the flops behind one clock gate follow each
-# other within every 20 um, because the tree balances the gates' branches only on average and a link
-# between two branches needs hold buffers.
+# Chain i takes the i-th of eight bands of equal flop count from the south. The flops on one clock net
+# stay together, since a link between two clock branches needs hold buffers. The groups of the lower half
+# of a band are taken eastward by their mean x, those of the upper half westward, so each chain starts and
+# ends at the west edge, where scan_in and scan_out are.
+# Each chain ends on a register with a reset, the one nearest its end, so that scan_out is known after reset.
+# Flops clocked from the port, before the tree is built, are grouped in windows 20 um wide.
 set window [expr {20 * $dbu}]
 set bands [split_even [lsort -integer -index 2 $flops] $chains]
 set order {}
 foreach band $bands {
-  set chain {}
-  set eastward 1
-  set last_gate ""
-  foreach strip [split_even [lsort -integer -index 2 $band] 4] {
-    set direction [expr {$eastward ? "-increasing" : "-decreasing"}]
-    set windows [dict create]
-    foreach flop [lsort -integer $direction -index 1 $strip] {
-      dict lappend windows [expr {([lindex $flop 1] - [$core xMin]) / $window}] $flop
+  set groups [dict create]
+  foreach flop $band {
+    set driver [lindex $flop 3]
+    if {$driver eq ""} {
+      set driver "window [expr {([lindex $flop 1] - [$core xMin]) / $window}]"
     }
-    foreach key [lsort -integer $direction [dict keys $windows]] {
-      set gates [dict create]
-      foreach flop [dict get $windows $key] {
-        dict lappend gates [lindex $flop 3] [lindex $flop 0]
-      }
-      set names [dict keys $gates]
-      if {$last_gate in $names} {
-        set names [concat [list $last_gate] [lsearch -all -inline -not -exact $names $last_gate]]
-      }
-      foreach gate $names {
-        lappend chain {*}[dict get $gates $gate]
-        set last_gate $gate
-      }
-    }
-    set eastward [expr {!$eastward}]
+    dict lappend groups $driver $flop
   }
+  set middle [lindex [lsort -integer -index 2 $band] [expr {[llength $band] / 2}] 2]
+  set outward {}
+  set return {}
+  dict for {driver members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $members {
+      incr sum_x [lindex $flop 1]
+      incr sum_y [lindex $flop 2]
+    }
+    set count [llength $members]
+    set entry [list [expr {$sum_x / $count}] $members]
+    if {$sum_y / $count <= $middle} {
+      lappend outward $entry
+    } else {
+      lappend return $entry
+    }
+  }
+  set chain {}
+  foreach entry [lsort -integer -increasing -index 0 $outward] {
+    foreach flop [lsort -integer -increasing -index 1 [lindex $entry 1]] {
+      lappend chain [lindex $flop 0]
+    }
+  }
+  foreach entry [lsort -integer -decreasing -index 0 $return] {
+    foreach flop [lsort -integer -decreasing -index 1 [lindex $entry 1]] {
+      lappend chain [lindex $flop 0]
+    }
+  }
+  set last -1
+  for {set position [expr {[llength $chain] - 1}]} {$position >= 0} {incr position -1} {
+    if {[has_reset [lindex $chain $position]]} {
+      set last $position
+      break
+    }
+  }
+  if {$last < 0} {
+    utl::error FLW 11 "Scan stitch: no register with a reset in chain [llength $order]"
+  }
+  set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
   lappend order $chain
 }
 
@@ -100,11 +130,14 @@ for {set index 0} {$index < $chains} {incr index} {
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
 
-  set input_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
-  [$input_buffer findITerm A] connect [$scan_in getNet]
-  set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
-  [$input_buffer findITerm Y] connect $previous
-  place_near_port $input_buffer $scan_in $core
+  set input_buffer [$block findInst "scan_in_buffer_$index"]
+  if {$input_buffer eq "NULL"} {
+    set input_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+    [$input_buffer findITerm A] connect [$scan_in getNet]
+    [$input_buffer findITerm Y] connect [odb::dbNet_create $block "scan_in_buffered_$index"]
+    place_near_port $input_buffer $scan_in $core
+  }
+  set previous [[$input_buffer findITerm Y] getNet]
 
   foreach flop [lindex $order $index] {
     set si [$flop findITerm SI]
@@ -114,18 +147,23 @@ for {set index 0} {$index < $chains} {incr index} {
     puts $chain_file "$index [$flop getName]"
   }
 
-  set out_net [$scan_out getNet]
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      odb::dbInst_destroy [$iterm getInst]
+  set output_buffer [$block findInst "scan_out_buffer_$index"]
+  if {$output_buffer eq "NULL"} {
+    set out_net [$scan_out getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
     }
+    set output_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    [$output_buffer findITerm Y] connect $out_net
+    place_near_port $output_buffer $scan_out $core
   }
-  set output_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-  [$output_buffer findITerm A] connect $previous
-  [$output_buffer findITerm Y] connect $out_net
-  place_near_port $output_buffer $scan_out $core
+  set output [$output_buffer findITerm A]
+  $output disconnect
+  $output connect $previous
 
-  puts "Scan stitch: chain $index holds [llength [lindex $order $index]] flops"
+  puts "Scan stitch: chain $index holds [llength [lindex $order $index]] flops, the last [[lindex $order $index end] getName]"
 }
 close $chain_file
 

@@ -316,6 +316,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   incr stitched
 
+  # Each chain ends on a register with a synchronous reset, so that scan_out is known after reset. Such
+  # registers keep Yosys's cell type ($_SDFF...) in their names.
+  if {[string match SDFH* [[$driver getMaster] getName]] && ![string match {*$_SDFF*} [$driver getName]]} {
+    fail "scan: chain $chain ends on [$driver getName], a register without reset"
+  }
+
   # Walk back from scan_out through buffers and inverters to scan_in
   set length 0
   set net [$out getNet]
