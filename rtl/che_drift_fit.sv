@@ -230,8 +230,12 @@ module che_drift_fit (
   assign sum_p_next = ((sum_index == 3'd1) ? 22'd0 : sum_p) + last_phase_p;
   assign sum_q_next = sum_q_pair[0][23:0] + sum_q_pair[1][23:0];
 
+  // Reset, as an unknown power-up sum reaches the fit in the gate netlist
   always_ff @(posedge clk) begin
-    if (sum_update) begin
+    if (rst) begin
+      sum_p <= '0;
+      sum_q <= '0;
+    end else if (sum_update) begin
       sum_p <= sum_p_next;
       sum_q <= sum_q_next;
     end

@@ -181,9 +181,20 @@ module che_egress (
     end else if (push_report) begin
       if (report_index == 4'd0) begin
         report_beat <= {drift_rounded[19:4], rec_c16};
-        report_scaled <= 20'd8;
       end else begin
         report_beat <= {rec_c16 + report_scaled[19:4], report_phase};
+      end
+    end
+  end
+
+  // Reset, as an unknown power-up value reaches a report beat in the gate netlist
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      report_scaled <= '0;
+    end else if (push_report) begin
+      if (report_index == 4'd0) begin
+        report_scaled <= 20'd8;
+      end else begin
         report_scaled <= report_scaled + rec_d20[19:0];
       end
     end
