@@ -32,6 +32,10 @@ if {![info exists ::env(SNOWSTORM_SCAN_EN_FREE)]} {
   # or runs at the shift rate, whose 10 ns less the 3 ns port budget is more than these two cycles.
   set_multicycle_path -setup 2 -from [get_ports scan_en]
   set_multicycle_path -hold 1 -from [get_ports scan_en]
+
+  # Flow only: a fanout limit that repair_design splits nets by. One buffer drove the 112 select pins of the
+  # combiner's weight-row multiplexer and broke the slew limit at FF in run signoff_1.
+  set_max_fanout 48 [current_design]
 }
 
 # Port electrical

@@ -17,10 +17,11 @@ check-floorplan:
 	CHECK_DESIGN=$(RESULTS_DIR)/3_3_place_gp.odb CHECK_FLOORPLAN=$(RESULTS_DIR)/2_floorplan.odb \
 	  $(OPENROAD_CMD) -no_splash $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
-# A floorplan with a rotated bank, an ingress pin on the north edge, an open seam and a plain flop, checked
-# with signals allowed up to M8: the check must fail, once for each of these misses.
+# A floorplan with a rotated bank, an ingress pin on the north edge, an open seam, a plain flop and a chain
+# that ends on a register without reset, checked with signals allowed up to M8: the check must fail, once for
+# each of these misses.
 FLOORPLAN_MISSES := "is R90" "s_axis_tdata[0] is on the north edge" "no placement blockage covers the seam" \
-  "MAX_ROUTING_LAYER is M8" "is a DFFHQNx1_ASAP7_75t_L"
+  "MAX_ROUTING_LAYER is M8" "is a DFFHQNx1_ASAP7_75t_L" "ends on chain_end, a register without reset"
 
 test-check-floorplan:
 	@mkdir -p $(LOG_DIR); \
@@ -61,11 +62,12 @@ test-check-congestion:
 	echo "test-check-congestion: the check failed on the lowered limit, as it must"
 
 # Timing ECO on the routed database, after the names ECO (see eco_timing.tcl). Margins and the slow-corner
-# clock slew limit are in ps, the slew margin in percent.
+# clock slew limit are in ps, the slew margin in percent. The hold margin covers the 13 ps that routing took
+# from hold in run signoff_1.
 export ECO_SETUP_MARGIN ?= 25
-export ECO_HOLD_MARGIN ?= 15
+export ECO_HOLD_MARGIN ?= 20
 export ECO_SLEW_MARGIN ?= 10
-export ECO_CLOCK_SLEW ?= 70
+export ECO_CLOCK_SLEW ?= 60
 
 .PHONY: eco-timing
 

@@ -36,6 +36,10 @@ export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
+# Arrays are mapped to flops before the coarse pass, so that every register keeps its RTL name and place.
+# The flow does not rebuild synthesis when this hook changes: remove 1_1_yosys_canonicalize.rtlil first.
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_memories.tcl
+
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
@@ -47,6 +51,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # Flops become scan flops after the floorplan and are stitched into chains by location after global placement.
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SNOWSTORM_SCAN_STITCH = $(POST_GLOBAL_PLACE_TCL)
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # Routing layers
@@ -76,6 +81,13 @@ export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_FEED_BUFFER = BUFx4f_ASAP7_75t_L
 export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export CLOCK_TRUNK_STEP = 100
+
+# The tree builder starts at the trunk's last net. Given that net alone, it builds no tree behind the
+# clock gates, whose copies then drive their registers directly.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets clock_trunk_3
+export CLOCK_GATE_FANOUT = 24
+export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_L
 
 # Estimated delay of a bank's tap and of one delay buffer at the slow corner, in ps
 export CLOCK_TAP_DELAY = 45

@@ -31,7 +31,7 @@ set fast [lindex $corners end]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set slew_margin $::env(ECO_SLEW_MARGIN)
-# Slew limit at registers' clock pins at the slow corner. Sign-off holds them to 60 ps at the typical corner.
+# Slew limit at registers' clock pins, at the slow corner, where slews are larger than at sign-off's typical one
 set clock_slew_limit $::env(ECO_CLOCK_SLEW)
 
 define_process_corner -ext_model_index 0 X
@@ -103,10 +103,17 @@ proc status {title} {
     $slew $pin $over $::clock_slew_limit]
 }
 
+# Fill cells out and the incremental global route started ahead of any timing, since the global router
+# drops the parasitics that were read before it starts (EST-0104 in run eco_2)
+remove_fillers
+global_route -start_incremental
+
 # Parasitics: extracted for every net as routed, and estimated from placement for each net that the repair
-# touches
+# touches. The port budgets are then read again, from the clock latency with the wiring loaded.
 estimate_parasitics -placement
 extract before
+read_sdc $::env(SNOWSTORM_SDC)
+set_propagated_clock [all_clocks]
 set sinks [clock_sinks]
 status "before, [llength $sinks] clock pins at registers"
 report_checks -path_delay max -scenes $slow -format end -group_path_count 10
@@ -139,9 +146,6 @@ set locked {}
 foreach inst [$block getInsts] {
   dict set cell_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
-
-remove_fillers
-global_route -start_incremental
 
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -309,7 +313,7 @@ foreach inst [$block getInsts] {
 }
 set removed_cells 0
 dict for {name before} $cell_before {
-  if {[$block findInst $name] eq "NULL" && ![string match FILLER* [lindex $before 0]]} {
+  if {[$block findInst $name] eq "NULL" && [lsearch -glob $::env(FILL_CELLS) [lindex $before 0]] < 0} {
     incr removed_cells
   }
 }

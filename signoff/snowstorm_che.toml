@@ -21,6 +21,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# hand-off LEF and Liberty, written by make views and committed
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+# Constant flops that synthesis ties off
+[[retimed]]
+registers = [
+  "correlator.energy_rows[33]", "correlator.energy_rows[34]", "correlator.energy_rows[35]", "correlator.energy_rows[36]",
+  "correlator.energy_rows[37]", "correlator.energy_rows[38]", "correlator.energy_rows[39]", "correlator.energy_rows[40]",
+  "correlator.imag_rows[33]", "correlator.imag_rows[34]", "correlator.imag_rows[35]", "correlator.imag_rows[36]",
+  "correlator.imag_rows[37]", "correlator.imag_rows[38]", "correlator.imag_rows[39]", "correlator.imag_rows[40]",
+  "correlator.imag_rows[41]",
+  "correlator.real_rows[33]", "correlator.real_rows[34]", "correlator.real_rows[35]", "correlator.real_rows[36]",
+  "correlator.real_rows[37]", "correlator.real_rows[38]", "correlator.real_rows[39]", "correlator.real_rows[40]",
+  "correlator.real_rows[41]",
+]
+reason = "the Booth sign offset holds the upper bits of the first carry-save row at 1, and synthesis ties those flops off"
+
 [files]
 synth = "build/flow/results/asap7/snowstorm_che/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/snowstorm_che/eco/6_final.odb"
