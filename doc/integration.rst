@@ -1,99 +1,210 @@
-==============================
+===============================
 Snowstorm-CHE integration notes
-==============================
+===============================
 
-Snowstorm-CHE is delivered as one flat ASAP7 hard macro, ``snowstorm_che``, with one clock, one synchronous
-reset, eight internal ``fakeram_256x64`` SRAM macros and no hardened partition inside. The SoC places four
-copies, one per 100 MHz carrier, between the front-end estimator on the south side and the equalizer on the north
-side. The ports, packet formats and ordering rules are in the Snowstorm-CHE interface specification. This page
-covers what the integration team needs beyond them.
-
-Views
-=====
-
-``make views`` builds every hand-off view from the repository and the installed tools, from the database after the
-ECOs (``build/flow/results/asap7/snowstorm_che/eco``), and writes them to ``build/views``.
-
-==============================  ==================================================================================
-View                            Source
-==============================  ==================================================================================
-``snowstorm_che.gds``           the final GDS, as the flow streams it from the final database
-``snowstorm_che.lef``           ``write_abstract_lef -bloat_occupied_layers`` on the final database
-``snowstorm_che.v``             the final netlist, without physical-only cells
-``snowstorm_che.spef``          parasitics extracted by OpenRCX from the final database, as the flow's final report
-                                writes them
-``snowstorm_che_ss.lib``        timing model at the slow corner, written in a session with only the SS libraries
-                                loaded
-``snowstorm_che_ff.lib``        timing model at the fast corner, written in a session with only the FF libraries
-                                loaded
-``snowstorm_che.func.sdc``      the functional mode's constraints
-``snowstorm_che.shift.sdc``     the scan shift mode's constraints
-==============================  ==================================================================================
-
-The timing models are written from the functional mode's constraints with ``scan_en`` held low, without the port
-driving cell (the SoC gives its own drivers) and with no clock source latency, so that each model carries the
-block's own clock insertion delay. With both corners loaded in one session, the fast model would take the slow
-corner's clock-to-output delays and hide hold misses at the SoC level, which is why each corner has its own
-session.
-
-The eight ``fakeram_256x64`` cells are empty in the GDS: the kit has only the abstract (LEF and Liberty) of that
-memory, and the flow streams it as an empty cell.
-
-The timing of the SRAM macros rests on the kit's single typical view of ``fakeram_256x64``, which is derated by
-10% in both directions. Every figure that includes the macros is therefore an estimate.
+Snowstorm-CHE combines the DMRS least-squares channel estimates of a bundle of up to eight PUSCH slots into one
+estimate per slot and subcarrier. It takes two estimates per beat from the front-end estimator on a 64-bit
+AXI4-Stream port, stores each slot in one of eight SRAM banks, corrects every slot for the common phase and drift of
+the bundle, and sends one combined estimate per beat to the equalizer on a 32-bit AXI4-Stream port, followed by a
+report packet for each bundle. It is delivered as one flat ASAP7 hard macro, ``snowstorm_che``, of 395.28 ×
+98.82 µm, with one clock, one synchronous reset, eight scan chains and eight ``fakeram_256x64`` SRAM macros inside.
+The SoC carries four copies, one for each 100 MHz carrier, and each copy sits between its front-end estimator on the
+south side and its equalizer on the north side. The packet formats and the ordering rules at the ports are given in
+the Snowstorm-CHE interface specification.
 
 Pins
 ====
 
-==========  ==================================================================================================
-Edge        Pins
-==========  ==================================================================================================
-south       ``s_axis_tdata[63:0]``, ``s_axis_tuser[1:0]``, ``s_axis_tlast``, ``s_axis_tvalid``,
-            ``s_axis_tready``, spread over the middle of the edge
-north       ``m_axis_tdata[31:0]``, ``m_axis_tuser[1:0]``, ``m_axis_tlast``, ``m_axis_tvalid``,
-            ``m_axis_tready``, spread over the middle of the edge
-west        ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-east        none
-==========  ==================================================================================================
+Every pin lies on the edge that faces its neighbour. The macro was built and its views were checked in R0 only.
+Placed in MX or R180, it would turn the ingress port away from the front-end estimator.
 
-Signal pins and signal routing stay on M1 to M7. M8 and M9 carry only the power grid.
+==================  =========  ====  =====  ======  ==============================================
+Port                Direction  Bits  Edge   Layer   Position
+==================  =========  ====  =====  ======  ==============================================
+``s_axis_tdata``    in         64    south  M5      all ingress pins within x = 98.9 to 182.6 µm
+``s_axis_tuser``    in         2     south  M5
+``s_axis_tlast``    in         1     south  M5
+``s_axis_tvalid``   in         1     south  M5
+``s_axis_tready``   out        1     south  M5
+``m_axis_tdata``    out        32    north  M5      all egress pins within x = 274.2 to 289.7 µm
+``m_axis_tuser``    out        2     north  M5
+``m_axis_tlast``    out        1     north  M5
+``m_axis_tvalid``   out        1     north  M5
+``m_axis_tready``   in         1     north  M5
+``core_clk``        in         1     west   M4      all west pins within y = 19.2 to 25.8 µm,
+``core_rst_n``      in         1     west   M4      below the bank row
+``scan_en``         in         1     west   M4
+``scan_in``         in         8     west   M4
+``scan_out``        out        8     west   M4
+``VDD``, ``VSS``    inout      1     none   M9      straps across the die (see Power)
+==================  =========  ====  =====  ======  ==============================================
 
-Timing budgets
-==============
+The east edge has no pins. The LEF obstructs every layer from M1 to M9 over the whole die, so the SoC routes
+nothing across the block and connects to it only at these pins.
 
-Every port is timed against the mean arrival of ``core_clk`` at the block's registers. The budgets below are the
-delay the SoC may spend outside the block, driven by ``BUFx2_ASAP7_75t_R`` and loaded by 5 fF.
+Port budgets
+============
 
-====================  =======================  ==================================================
-Mode                  Port group               Budget outside the block
-====================  =======================  ==================================================
-func (904.22 ps)      ingress inputs           360 ps
-func                  egress outputs           400 ps
-func                  ``core_rst_n``           450 ps
-shift (10 ns)         every port               3 ns in, 3 ns out
-====================  =======================  ==================================================
+A budget is the time that the SoC may spend outside the block, counted from the mean arrival of ``core_clk`` at the
+block's registers. The block was closed with each input driven by a ``BUFx2_ASAP7_75t_R`` and each output loaded by
+5 fF, with 27 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation. The minimum budgets are zero, so an
+input must not change before the mean clock arrival and an output holds its value until then.
 
-Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes, with 5% on-chip variation.
+================  =======================================================================  ==========
+Mode              Ports                                                                    Budget
+================  =======================================================================  ==========
+func, 904.22 ps   ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``  360 ps in
+func              ``m_axis_tready``, ``scan_en``, ``scan_in``                              360 ps in
+func              ``core_rst_n``                                                           450 ps in
+func              ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tvalid``  400 ps out
+func              ``s_axis_tready``, ``scan_out``                                          400 ps out
+shift, 10 ns      every input                                                              3 ns in
+shift             every output                                                             3 ns out
+================  =======================================================================  ==========
 
-Clock, reset and test
-=====================
+The derivation of these budgets is in the Snowstorm-CHE specification, section Clocks, modes and test.
 
-``core_clk`` is the only clock. It runs at 1,105.92 MHz in the functional mode and at 100 MHz for scan shift, on
-the same pin. ``core_rst_n`` is synchronous and active low. The ports go quiet in the first cycle after it is
-sampled low and accept the first transfer at the fourth rising edge after it is sampled high. The interface
-specification gives the cycle table.
+Clock
+=====
 
-Every flop is on one of eight scan chains from ``scan_in[i]`` to ``scan_out[i]``. The chains use ``SDFH`` cells,
-which have only an inverted output, so each stage inverts the shifted bit. ``scan_en`` selects shift and is also
-the test enable of every clock gate. While it is high the SRAMs are disabled. A scan shift leaves every flop
-undefined, so a reset must follow before functional traffic.
+``core_clk`` is the only clock. It runs at 1,105.92 MHz in the functional mode and at 100 MHz for scan shift, on the
+same pin. Inside the block it runs as a trunk from the west pin to the middle of the core and fans out from there.
+The banks' clock pins are tapped about 50 ps ahead of their registers to give the banks their input hold.
+
+=================================================  =======================  =====================
+Item                                               Value                    Run
+=================================================  =======================  =====================
+pin                                                ``core_clk``, west, M4
+mean clock arrival at the registers, SS            RUN_FINAL_LATENCY_SS     RUN_FINAL
+mean clock arrival at the registers, FF            RUN_FINAL_LATENCY_FF     RUN_FINAL
+=================================================  =======================  =====================
+
+The port budgets assume that the registers at the SoC end of each port path are clocked at the same time as the
+block's registers on average. The SoC's clock tree must therefore reach ``core_clk`` earlier than those registers by
+the mean clock arrival. Each Liberty view states its own mean arrival in the library's ``comment`` attribute, and
+its clock tree path gives the earliest and the latest clock pin inside the block.
+
+The SoC must time the block with a propagated clock. With an ideal clock, OpenSTA takes the model's clock tree path
+out of the clock-to-output and setup arcs, and the port paths then read several hundred picoseconds wrong.
+
+Reset
+=====
+
+``core_rst_n`` is a synchronous reset, active low, with a budget of 450 ps. It is sampled by three flops in a row,
+and a single low sample resets the whole block. From the first cycle after the edge that samples it low,
+``s_axis_tready`` and ``m_axis_tvalid`` are low, and they stay low until a few cycles after it is sampled high
+again. A beat that was in flight is lost in both directions, and nothing is resumed. The other egress outputs are
+defined only while ``m_axis_tvalid`` is high. The cycle table is in the Snowstorm-CHE interface specification,
+section Reset. Each copy has its own reset pin, and a reset of one copy does not affect the others.
+
+Scan
+====
+
+Every flop is on one of eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched by
+location after placement, and each one starts and ends at the west edge.
+
+=============================  ============================================================  ==========
+Item                           Value                                                         Run
+=============================  ============================================================  ==========
+chains                         8
+chain length                   1,419 or 1,420 flops                                          signoff_1
+shift rate                     100 MHz on ``core_clk``
+``scan_en`` high               selects shift, opens every clock gate and disables the banks
+stage                          ``SDFH`` flops, whose only output is inverted
+=============================  ============================================================  ==========
+
+Each stage inverts the shifted bit, so the bit that leaves ``scan_out[i]`` after passing through n flops is the bit
+that entered ``scan_in[i]``, inverted n times. ``scan_en`` is constant in each mode. The SoC must change it only
+while ``core_clk`` is stopped or runs at the shift rate, since the functional views are written with ``scan_en``
+low and give it no arc. The paths from ``scan_en`` were closed within two functional cycles, so one shift cycle
+leaves ample margin. A shift leaves every flop undefined, so the SoC must reset the block after shift and before
+functional traffic.
 
 Power
 =====
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V for the slow corner. The grid has M1 and M2 rails,
-straps that reach the SRAMs' M4 power pins, and M8 and M9 straps that carry power only. The SoC feeds the block on
-its M9 straps. Its upper grid is assumed to cross the block at a quarter and three quarters of the block's height
-(y = 24.7 µm and 74.1 µm) and to land on every M9 strap there, 36 points per rail. Sign-off's drop analysis uses
-exactly these points. The static IR drop limit of 3% per rail is the block's share, and the SoC grid's own drop comes on
-top. The analysis counts each SRAM macro with at least 2.5 mW.
+straps on M5 and M6, straps over the banks that reach their M4 power pins, and M7, M8 and M9 straps. The supply
+pins are the M9 straps.
+
+======  =====  ======  ==================  ================================  =====================
+Rail    Layer  Straps  Width               Centres                           Extent
+======  =====  ======  ==================  ================================  =====================
+VDD     M9     18      1.6 µm              x = 12.92 + 21.6 k µm, k = 0..17  y = 1.07 to 97.75 µm
+VSS     M9     18      1.6 µm              x = 9.72 + 21.6 k µm, k = 0..17   y = 1.07 to 97.75 µm
+======  =====  ======  ==================  ================================  =====================
+
+The SoC's upper grid is assumed to cross the block at a quarter and three quarters of its height (y = 24.7 µm and
+74.1 µm) and to land on every M9 strap there, which gives 36 feed points per rail. Sign-off's drop analysis feeds
+the block at exactly these points. The static IR drop limit of 3% per rail is the block's share, and the drop of
+the SoC's own grid up to the feed points comes on top of it.
+
+The specification assumes 2.5 mW for each SRAM macro. Sign-off's analysis runs at the typical corner with the
+activity of the testbench's sustained workload, where each SRAM draws RUN_FINAL_SRAM_MW from its Liberty model.
+That is above 2.5 mW, so no higher figure was forced on the macros. The resulting drop is RUN_FINAL_IR_VDD on VDD
+and RUN_FINAL_IR_VSS on VSS, with RUN_FINAL_POWER_MW for the whole block (run RUN_FINAL). These figures rest on the
+kit's typical-only view of ``fakeram_256x64`` and are estimates. Each of the four copies draws this power from the
+SoC's grid.
+
+Views
+=====
+
+``make views`` builds every view from the final database after the ECOs and writes it to ``build/views``. It then
+copies the LEF and the two Liberty files to ``views``, where they are committed, and sign-off checks that each new
+build gives the same files. Each of these three files begins with a line that says it is generated and by what.
+It ends with the view check below and its failure test.
+
+==============================  ==================================================================================
+View                            How it is built
+==============================  ==================================================================================
+``snowstorm_che.gds``           the GDS that the flow streams from the final database
+``snowstorm_che.lef``           ``write_abstract_lef -bloat_occupied_layers`` on the final database, with
+                                obstructions over the whole die
+``snowstorm_che.v``             the final netlist, without physical-only cells and without supply ports
+``snowstorm_che.spef``          parasitics extracted by OpenRCX from the final database
+``snowstorm_che_ss.lib``        timing model at SS, 0.63 V, 100 °C, written in a session with only the SS
+                                libraries loaded
+``snowstorm_che_ff.lib``        timing model at FF, 0.77 V, 0 °C, written in a session with only the FF
+                                libraries loaded
+``snowstorm_che.func.sdc``      the functional mode's constraints
+``snowstorm_che.shift.sdc``     the scan shift mode's constraints
+==============================  ==================================================================================
+
+The timing models come from the functional constraints with ``scan_en`` held low, a propagated clock, no source
+latency and no driving cell on the ports. The SoC gives its own drivers, and a driving cell on the clock port
+would be counted into every arc. With both corners loaded in one session, the fast model would take the slow
+corner's clock-to-output and hide hold misses at the SoC level, so each corner has its own session.
+``write_timing_model`` leaves out the 5% on-chip variation of the constraints, so the models hold nominal delays for
+their corner. The block's share of each port path is signed off with that variation in the block's own run, and the
+SoC applies its own derates on its side. The supplies are ``pg_pin`` groups, and the cell's area is the macro's
+footprint.
+
+The eight ``fakeram_256x64`` cells are empty in the GDS, because the kit has only the abstract (LEF and Liberty) of
+that memory. Every timing figure that passes through the banks rests on the kit's single typical view of the macro,
+derated by 10% in both directions, and is an estimate.
+
+``make check-views`` reads the LEF and the Liberty files as the SoC would, in a fresh OpenROAD session for each
+corner with only the kit's technology LEF, its cell LEF and Liberty, and the block's two views. It checks the size
+against the die, every pin's edge and layer, the supply pins against the feed points, the obstructions, and that
+LEF and Liberty agree on pins and directions. It then times one instance against the budgets above from the mean
+clock arrival that the view states, and checks that the FF view's clock-to-output stays below 85% of the SS view's
+on every output, and that each view's nominal voltage and temperature are those of the kit's cells at its corner.
+``make test-check-views`` shows that the check fails on a LEF with one pin moved to the wrong edge and on the SS
+Liberty given as the FF one.
+
+What the SoC checks
+===================
+
+The block's own sign-off covers what lies inside the macro. The SoC must check the rest:
+
+* every copy in R0, with the south edge facing the front-end estimator and the north edge facing the equalizer
+* port timing at SS and FF with a propagated clock, its own drivers and loads, and its own on-chip variation
+* a clock tree that reaches ``core_clk`` earlier than the registers at the other end of each port path by the
+  mean clock arrival
+* hold at FF with the FF view
+* ``scan_en`` changed only while the clock is stopped or at the shift rate, and a reset after every shift
+* each copy's M9 straps fed at least at the 36 points per rail given above, with the drop of the SoC's own grid
+  within its share
+* ``VDD`` and ``VSS`` connected by the LEF's pins, since the netlist has no supply ports
+* the stream-out, which must add the layout of the memory to the eight empty ``fakeram_256x64`` cells in each copy
+  (32 in the SoC), or else treat that cell as a black box in DRC and LVS

@@ -3,7 +3,10 @@
 VIEW_RESULTS = build/flow/results/asap7/snowstorm_che/eco
 VIEWS = build/views
 
-.PHONY: views
+# LEF and Liberty are committed here, and sign-off compares them with each new build
+COMMITTED_VIEWS = views
+
+.PHONY: views check-views test-check-views
 
 # Each Liberty view is written in a session of its own (see flow/views.tcl)
 views: eco
@@ -24,7 +27,48 @@ views: eco
 	cp constraints/shift.sdc $(VIEWS)/snowstorm_che.shift.sdc
 	mv $(VIEWS)/snowstorm_che_slow.lib $(VIEWS)/snowstorm_che_ss.lib
 	mv $(VIEWS)/snowstorm_che_fast.lib $(VIEWS)/snowstorm_che_ff.lib
+	@mkdir -p $(COMMITTED_VIEWS)
+	cp $(VIEWS)/snowstorm_che.lef $(VIEWS)/snowstorm_che_ss.lib $(VIEWS)/snowstorm_che_ff.lib $(COMMITTED_VIEWS)/
 	@ls -l $(VIEWS)
+	@$(MAKE) --no-print-directory -k check-views test-check-views
+
+# LEF and Liberty as the SoC reads them, in a fresh session per corner with the kit's views
+# Frozen outline, in um
+VIEW_DIE = 395.28 98.82
+
+orfs_value = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+VIEW_CHECK = python3 scripts/check_views.py --limits signoff/snowstorm_che.limits.toml \
+  --config signoff/snowstorm_che.toml --die "$(VIEW_DIE)" --tech-lef $(call orfs_value,TECH_LEF) \
+  --cell-lefs "$(call orfs_value,SC_LEF)" --slow-cells "$(call orfs_value,WC_NLDM_LIB_FILES)" \
+  --fast-cells "$(call orfs_value,BC_NLDM_LIB_FILES)" \
+  --pin-layers "$(call orfs_value,IO_PLACER_H) $(call orfs_value,IO_PLACER_V)" --threads $(NUM_CORES)
+
+check-views:
+	$(VIEW_CHECK) --lef $(VIEWS)/snowstorm_che.lef --slow-liberty $(VIEWS)/snowstorm_che_ss.lib \
+	  --fast-liberty $(VIEWS)/snowstorm_che_ff.lib --work $(VIEWS)/check
+
+# The check must fail on a LEF with m_axis_tvalid moved to the south edge, and on the slow Liberty given as
+# the fast one
+VIEW_TEST = $(VIEWS)/test
+
+# $(call view_expect,name,text of the failure,arguments)
+view_expect = $(VIEW_CHECK) $(3) --work $(VIEW_TEST)/$(1) > $(VIEW_TEST)/$(1).log 2>&1; result=$$?; \
+  grep -E '^(FAIL|View check)' $(VIEW_TEST)/$(1).log; \
+  if [ $$result -eq 0 ]; then echo "test-check-views: $(1) passed a faulty view"; exit 1; fi; \
+  grep -qF "$(2)" $(VIEW_TEST)/$(1).log || { echo "test-check-views: $(1) failed, but not on its fault"; exit 1; }
+
+test-check-views:
+	@mkdir -p $(VIEW_TEST)
+	@awk '/^ *PIN m_axis_tvalid$$/ { pin = 1 } pin && $$1 == "RECT" { $$5 = $$5 - $$3; $$3 = 0; pin = 0 } { print }' \
+	  $(VIEWS)/snowstorm_che.lef > $(VIEW_TEST)/moved_pin.lef
+	@! cmp -s $(VIEWS)/snowstorm_che.lef $(VIEW_TEST)/moved_pin.lef
+	@$(call view_expect,moved_pin,pin m_axis_tvalid is on the south edge,--lef $(VIEW_TEST)/moved_pin.lef \
+	  --slow-liberty $(VIEWS)/snowstorm_che_ss.lib --fast-liberty $(VIEWS)/snowstorm_che_ff.lib)
+	@$(call view_expect,wrong_corner,fast view's clock-to-output,--lef $(VIEWS)/snowstorm_che.lef \
+	  --slow-liberty $(VIEWS)/snowstorm_che_ss.lib --fast-liberty $(VIEWS)/snowstorm_che_ss.lib)
+	@grep -qF "fast: the view's nom_voltage is 0.63" $(VIEW_TEST)/wrong_corner.log || \
+	  { echo "test-check-views: wrong_corner missed the slow view's voltage"; exit 1; }
+	@echo "test-check-views: the check failed on the moved pin and on the wrong corner, as it must"
 
 # Routed layout picture for the README, from the final database
 .PHONY: routed-picture
