@@ -200,7 +200,7 @@ Hold rules
 ==========
 
 The ingress holds ``s_axis_tready`` low in these cases. The close permit is defined in the Snowstorm-CHE
-specification, section First estimate latency.
+specification, section First estimate latency, and its threshold at the ports is given below.
 
 .. list-table::
    :header-rows: 1
@@ -222,6 +222,29 @@ specification, section First estimate latency.
      - no closed bundle waits for its drain to start and no fold is in progress
 
 Apart from these rules and the one-beat-in-two rate, the ingress is ready.
+
+Close permit
+------------
+
+The close permit holds when no continuity test is pending, no closed bundle waits for its drain to start, and the
+drain in progress has at most 100 cycles of read issue left. A read takes one address from every bank of the
+bundle and gives two estimates. The combiner issues one read every two cycles for a bundle of one to four slots
+and one every four cycles for five to eight slots, so the permit rises once at most 50 or 25 reads are left.
+
+At the ports this is seen against the drain's estimates on the egress. The table holds when ``m_axis_tvalid`` was
+low in the cycle before the drain's first estimate and ``m_axis_tready`` has been high since. A beat that waits
+for the close permit alone is taken at the rising edge after which exactly this number of the drain's estimates
+are still to be sent, and no beat that waits for the permit is taken while more are left. The number is the
+estimates of the reads not yet issued plus those in the pipeline between the banks and the port.
+
+==================  ===========================  =========================
+Bundle drained      Reads left at the permit     Estimates left at the ports
+==================  ===========================  =========================
+1 to 4 slots        50                           112
+5 to 7 slots        25                           57
+==================  ===========================  =========================
+
+An 8-slot bundle holds every bank, so no beat can wait for the close permit during its drain.
 
 Where requests meet
 ===================

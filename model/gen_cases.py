@@ -213,6 +213,41 @@ def angle_correlation(generator, delta, magnitude):
     raise ValueError(f"no correlation with angle {delta}")
 
 
+def sparse_slot(generator, count, level):
+    """Zeros but for count estimates whose parts are at most level in size."""
+    estimates = [(0, 0)] * model.SLOT_ESTIMATES
+    for k in generator.sample(range(model.SLOT_ESTIMATES), count):
+        estimates[k] = (generator.randint(-level, level), generator.randint(-level, level))
+    return estimates
+
+
+def full_precision_pair(generator):
+    """A sparse slot and a noisy rotated copy of it, with a threshold at which the pair passes by exactly zero.
+
+    Both energies stay below 2^16, so the test runs without a normalizing shift, and the threshold one above
+    fails the pair by exactly one.
+    """
+    while True:
+        reference = sparse_slot(generator, 10, 6)
+        rotation = cmath.exp(2j * math.pi * generator.random())
+        current = []
+        for i, q in reference:
+            value = complex(i, q) * rotation + complex(generator.gauss(0, 1.5), generator.gauss(0, 1.5))
+            current.append((round(value.real), round(value.imag)))
+        energy = model.slot_energy(current)
+        energy_previous = model.slot_energy(reference)
+        cr, ci = model.correlate(current, reference)
+        magnitude = cr * cr + ci * ci
+        if not (0 < energy < 1 << 16 and 0 < energy_previous < 1 << 16 and magnitude > 0):
+            continue
+        level = tightest_threshold(current, reference)
+        product = energy * energy_previous
+        on_bound = (magnitude - 1) << 32 < level * level * product <= magnitude << 32
+        one_over = magnitude << 32 < (level + 1) ** 2 * product <= (magnitude + 1) << 32
+        if level < 65535 and on_bound and one_over:
+            return reference, current, level
+
+
 def complement_table(table):
     return [[-1 - value for value in row] for row in table]
 
@@ -330,6 +365,14 @@ def case_early_close():
     stream.slots(fifth, 1)
     stream.slot(half_negated(fifth.slot(1)))
     stream.slots(Channel(generator), 2)
+
+    # long bundles closed by a header, each followed by a short bundle that closes during their drain
+    for count in (5, 6, 7):
+        stream.config(8, threshold(0.95), table)
+        stream.slots(Channel(generator), count)
+        stream.config(2, threshold(0.95), table)
+        stream.slots(Channel(generator), 2 if count < 7 else 1)
+    stream.config(2, threshold(0.95), table)
     return stream
 
 
@@ -639,6 +682,15 @@ def case_extremes():
         stream.config(2, level, random_table(generator, 1024))
         stream.slot(reference)
         stream.slot(current)
+
+    # continuity tests exactly on the bound at full precision, passing by zero and failing by one
+    table = wiener_table(0.9, 0.2)
+    for _ in range(12):
+        reference, current, level = full_precision_pair(generator)
+        for trial in (level, level + 1):
+            stream.config(2, trial, table)
+            stream.slot(reference)
+            stream.slot(current)
     return stream
 
 

@@ -67,3 +67,15 @@ def test_complement_table_flips_every_bit():
         for value, flipped in zip(row, other):
             assert -2048 <= flipped <= 2047
             assert (value & 0xFFF) ^ (flipped & 0xFFF) == 0xFFF
+
+
+def test_full_precision_pair_sits_on_the_bound():
+    reference, current, level = gen_cases.full_precision_pair(random.Random(7))
+    energy = model.slot_energy(current)
+    energy_previous = model.slot_energy(reference)
+    cr, ci = model.correlate(current, reference)
+    magnitude = cr * cr + ci * ci
+    assert energy < 1 << 16 and energy_previous < 1 << 16
+    assert (magnitude - 1) << 32 < level * level * energy * energy_previous <= magnitude << 32
+    assert model.continuity_pass(level, energy, energy_previous, cr, ci)
+    assert not model.continuity_pass(level + 1, energy, energy_previous, cr, ci)

@@ -21,6 +21,9 @@ module che_tb;
   localparam int PULSE_RESET_BEATS = 200;
   localparam int PULSE_RESET_POINT = 4;
   localparam int RESET_POINTS = 5;
+  localparam int PERMIT_LEFT_SHORT = 112;
+  localparam int PERMIT_LEFT_LONG = 57;
+  localparam int PERMIT_OFFER_MARGIN = 64;
 
   typedef enum int {
     READY_ALWAYS,
@@ -80,6 +83,7 @@ module che_tb;
   bit reset_test = 1'b0;
   bit every_latency = 1'b0;
   bit figures_required = 1'b0;
+  bit permit_required = 1'b0;
   longint cycle_limit = 0;
   logic [31:0] random_state = 32'h1;
 
@@ -129,6 +133,19 @@ module che_tb;
   bit drain_stalled = 1'b0;
   bit drain_stalled_at_last = 1'b0;
   int drain_max = -1;
+
+  // Close permit against the drain at the egress
+  int drain_count = 0;
+  int drain_size = 0;
+  int drain_slots = 0;
+  bit drain_clean = 1'b0;
+  int closing_offer_drain = -1;
+  int closing_offer_left = -1;
+  bit closing_taken = 1'b0;
+  int closing_taken_drain = -1;
+  int closing_taken_offer_left = -1;
+  int permit_judged_short = 0;
+  int permit_judged_long = 0;
 
   // Egress ready pattern
   int ready_left = 0;
@@ -197,6 +214,7 @@ module che_tb;
       figures_required = 1'b1;
     end else if (test_name == "early_close") begin
       every_latency = 1'b1;
+      permit_required = 1'b1;
     end else if (test_name == "backpressure") begin
       ready_mode = READY_STALLS;
       idle_noise = 1'b1;
@@ -320,6 +338,10 @@ module che_tb;
   task automatic offer(input int index);
     logic [79:0] beat;
     beat = in_beats[index + 1];
+    if (beat[67]) begin
+      closing_offer_drain = drain_open ? drain_count : -1;
+      closing_offer_left = drain_open ? drain_size - drain_estimates : -1;
+    end
     s_axis_tvalid <= 1'b1;
     s_axis_tdata <= beat[63:0];
     s_axis_tuser <= beat[65:64];
@@ -395,6 +417,8 @@ module che_tb;
     close_head = 0;
     close_tail = 0;
     drain_open = 1'b0;
+    closing_offer_drain = -1;
+    closing_taken = 1'b0;
     fold_reset_edge = -1;
     last_progress = cycle;
   endtask
@@ -402,6 +426,10 @@ module che_tb;
   // Input beat taken at this edge
   task automatic take_input();
     if (in_beats[in_next + 1][67]) begin
+      closing_taken = 1'b1;
+      closing_taken_drain = closing_offer_drain;
+      closing_taken_offer_left = closing_offer_left;
+      closing_offer_drain = -1;
       close_edges[close_tail] = cycle;
       close_tail = close_tail + 1;
       if (reset_test && reset_phase == 2 && close_tail == reset_bundle + 1) begin
@@ -454,6 +482,18 @@ module che_tb;
       drain_first = cycle;
       drain_estimates = 0;
       drain_stalled = 1'b0;
+
+      // Size of the drain, and whether the egress was idle before it
+      drain_count = drain_count + 1;
+      drain_size = 0;
+      while (out_received + 1 + drain_size <= out_count && !out_beats[out_received + 1 + drain_size][33]) begin
+        drain_size = drain_size + 1;
+      end
+      drain_slots = 0;
+      if (out_received + 1 + drain_size <= out_count) begin
+        drain_slots = int'(out_beats[out_received + 1 + drain_size][3:0]);
+      end
+      drain_clean = !previous_m_valid;
     end
 
     // Estimates and the report that ends them
@@ -464,6 +504,7 @@ module che_tb;
         drain_stalled_at_last = drain_stalled;
       end else begin
         drain_open = 1'b0;
+        check_permit_end();
         if (drain_estimates == BUNDLE_ESTIMATES && !drain_stalled_at_last) begin
           drain = int'(drain_last - drain_first + 1);
           if (drain > drain_max) begin
@@ -476,6 +517,45 @@ module che_tb;
       end
     end
     out_received = out_received + 1;
+  endtask
+
+  function automatic int permit_left();
+    return drain_slots <= 4 ? PERMIT_LEFT_SHORT : PERMIT_LEFT_LONG;
+  endfunction
+
+  // Closing beat taken at this edge against the close permit
+  // A backlog in the egress FIFO adds to the estimates in flight, so only a drain that starts on an idle egress
+  // with m_axis_tready high is judged. A beat offered PERMIT_OFFER_MARGIN estimates ahead of the permit has no
+  // test pending when the permit rises, because a test result follows a slot's last beat within 32 cycles.
+  task automatic check_permit();
+    int left;
+    if (!drain_open || !drain_clean || drain_stalled) begin
+      return;
+    end
+    left = drain_size - drain_estimates;
+    if (left > permit_left()) begin
+      fail($sformatf("closing beat taken with %0d estimates of a %0d-slot drain left, the close permit allows %0d",
+                     left, drain_slots, permit_left()));
+    end else if (closing_taken_drain == drain_count && closing_taken_offer_left >= permit_left() + PERMIT_OFFER_MARGIN) begin
+      if (left != permit_left()) begin
+        fail($sformatf("closing beat offered with %0d estimates of a %0d-slot drain left was taken with %0d left, expected %0d",
+                       closing_taken_offer_left, drain_slots, left, permit_left()));
+      end
+      if (drain_slots <= 4) begin
+        permit_judged_short = permit_judged_short + 1;
+      end else begin
+        permit_judged_long = permit_judged_long + 1;
+      end
+    end
+  endtask
+
+  // Closing beat still waiting when the drain ends
+  task automatic check_permit_end();
+    if (drain_clean && !drain_stalled && closing_offer_drain == drain_count &&
+        closing_offer_left >= permit_left() + PERMIT_OFFER_MARGIN) begin
+      fail($sformatf("closing beat offered with %0d estimates of a %0d-slot drain left still waits at its report",
+                     closing_offer_left, drain_slots));
+    end
   endtask
 
   task automatic finish_run();
@@ -500,6 +580,10 @@ module che_tb;
     if (figures_required && latency_max < 0) begin
       fail("no bundle with m_axis_tready high, first_out_latency_cycles not measured");
     end
+    if (permit_required && (permit_judged_short == 0 || permit_judged_long == 0)) begin
+      fail($sformatf("close permit judged for %0d beats behind drains of up to four slots and %0d behind longer ones, both needed",
+                     permit_judged_short, permit_judged_long));
+    end
     if (drain_max >= 0) begin
       $display("FIGURE drain_cycles %0d", drain_max);
     end
@@ -508,6 +592,8 @@ module che_tb;
     end
     $display("bench: test=%s %0d cycles, %0d input and %0d output beats, latency judged for %0d bundles of %0d in the case",
              test_name, cycle, in_sent, out_received, latency_measured, bundle_count);
+    $display("bench: close permit judged for %0d beats behind drains of up to four slots and %0d behind longer ones",
+             permit_judged_short, permit_judged_long);
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -609,6 +695,10 @@ module che_tb;
       end
       if (m_valid && m_axis_tready && !quiet_window && cycle > 0) begin
         take_output(m_beat);
+      end
+      if (closing_taken) begin
+        closing_taken = 1'b0;
+        check_permit();
       end
 
       // Reset control
