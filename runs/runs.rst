@@ -102,3 +102,12 @@ of routing tiles over capacity before the clock tree, and the global router's ov
      - 0 (global route)
      - 0 router, DRC pass
      - 93,259 cells placed, 477,060 um of wire
+   * - :doc:`cts_3`
+     - 83,981
+     - clock tree variants A to F, global route of F
+     - -7.2 at global route (F) / not read
+     - -7.2 / not read
+     - +9.5 at FF after the tree (F)
+     - 0 (global route)
+     - not routed
+     - 1,045 hold buffers after the tree (3,722 in cts_2)
