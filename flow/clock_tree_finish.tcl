@@ -272,6 +272,11 @@ dict for {gate registers} $gated {
   lappend latencies {*}$values
 }
 set offsets [lsort -real $offsets]
+set worst_slew 0.0
+foreach inst [concat $::free_registers {*}[dict values $gated]] {
+  set worst_slew [expr {max($worst_slew, [get_property [get_pins "[$inst getName]/CLK"] slew_max])}]
+}
+puts [format "Clock tree: worst slew at a register's clock pin %.1f ps at the slow corner" $worst_slew]
 set latencies [lsort -real $latencies]
 puts [format "Clock tree: gated branches from %.1f to %.1f ps off the free registers' mean" \
   [lindex $offsets 0] [lindex $offsets end]]

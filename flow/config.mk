@@ -86,8 +86,10 @@ export CLOCK_TRUNK_STEP = 100
 # The tree builder starts at the trunk's last net. Given that net alone, it builds no tree behind the
 # clock gates, whose copies then drive their registers directly.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets clock_trunk_3
-export CLOCK_GATE_FANOUT = 24
-export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_L
+# Each gate copy drives its registers directly. ICGx4 copies of 24 registers reached 138 ps of slew at SS once
+# routed (run signoff_2); ICGx8DC copies of 16 keep within the clock slew limit.
+export CLOCK_GATE_FANOUT = 16
+export CLOCK_GATE_MASTER = ICGx8DC_ASAP7_75t_L
 
 # Estimated delay of a bank's tap and of one delay buffer at the slow corner, in ps
 export CLOCK_TAP_DELAY = 45

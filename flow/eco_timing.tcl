@@ -154,21 +154,29 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Slew at registers' clock pins: each driver of a clock net with a sink over the limit takes the next
-# larger buffer of its family. A driver that is already the largest buffer gets a copy, fed from the same
-# net and placed at the centre of the farther half of its sinks, which it then drives. Up to three rounds.
+# Slew at registers' clock pins: each driver of a clock net with a sink over the limit, a buffer or a clock
+# gate, takes the next larger cell of its family. A driver that is already the largest gets a copy, fed from
+# the same nets and placed at the centre of the farther half of its sinks, which it then drives. Up to three
+# rounds.
 proc larger {master} {
   set name [$master getName]
-  if {![regexp {^(BUFx)(\d+)(f?)(_ASAP7_75t_[LRS]L?)$} $name -> stem drive f suffix]} {
-    return ""
-  }
-  foreach next {2 3 4 5 6 10 12 16 24} {
-    if {$next > $drive} {
-      foreach candidate [list "${stem}${next}f${suffix}" "${stem}${next}${suffix}"] {
-        set found [$::db findMaster $candidate]
-        if {$found ne "NULL"} {
-          return $found
+  if {[regexp {^(BUFx)(\d+)(f?)(_ASAP7_75t_[LRS]L?)$} $name -> stem drive f suffix]} {
+    foreach next {2 3 4 5 6 10 12 16 24} {
+      if {$next > $drive} {
+        foreach candidate [list "${stem}${next}f${suffix}" "${stem}${next}${suffix}"] {
+          set found [$::db findMaster $candidate]
+          if {$found ne "NULL"} {
+            return $found
+          }
         }
+      }
+    }
+  } elseif {[regexp {^ICG(x[0-9p]+(DC)?)(_ASAP7_75t_[LRS]L?)$} $name -> drive dc suffix]} {
+    set sizes {x1 x2 x2p67DC x3 x4 x5 x6p67DC x8DC}
+    foreach next [lrange $sizes [expr {[lsearch -exact $sizes $drive] + 1}] end] {
+      set found [$::db findMaster "ICG${next}${suffix}"]
+      if {$found ne "NULL"} {
+        return $found
       }
     }
   }
@@ -193,7 +201,12 @@ proc destroy_wire {net} {
 
 proc split_clock_net {driver} {
   set block [ord::get_db_block]
-  set output [$driver findITerm Y]
+  set output ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
   set net [$output getNet]
   lassign [pin_location $output] dx dy
   set sinks {}
@@ -216,8 +229,12 @@ proc split_clock_net {driver} {
   $copy setPlacementStatus PLACED
   set far_net [odb::dbNet_create $block "[$net getName]_split"]
   $far_net setSigType CLOCK
-  [$copy findITerm A] connect [[$driver findITerm A] getNet]
-  [$copy findITerm Y] connect $far_net
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  [$copy findITerm [[$output getMTerm] getName]] connect $far_net
   foreach entry $far {
     set iterm [lindex $entry 1]
     $iterm disconnect
