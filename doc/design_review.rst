@@ -4,7 +4,8 @@ Snowstorm-CHE design review
 
 The plan was reviewed before design work from the requirements and the plan alone, by working concrete cases
 through it and recomputing its budgets. Every fault in the table was shown with a failing case and is fixed in the
-Snowstorm-CHE specification. Rows 9 to 11 come from a later reading of the plan. The covering runs are testbench
+Snowstorm-CHE specification. Rows 9 to 11 come from a later reading of the plan, and row 12 from the first
+routed runs. The covering runs are testbench
 runs, named by their ``test`` argument, and each checks the whole egress stream bit-exact against the reference
 model.
 
@@ -104,6 +105,16 @@ model.
      - high
      - The commit beat waits until no closed bundle waits for its drain to start and no fold is in progress.
      - test=config
+   * - 12
+     - The clock tree clocked the registers 643 to 729 ps after the pin at SS, 70 to 80% of the period. The tree
+       builder kept a tree behind each of the 96 clock gates and balanced the free registers against it with up
+       to nine delay buffers, so about 0.45 ns of clock path was not common to launch and capture. The 5% derate
+       then cost some 45 ps on every register pair, and 3,722 hold buffers followed the tree.
+     - high
+     - Every gate is cloned until each copy clocks at most 24 registers that lie together, the copies stand as
+       sinks of one tree with no tree behind them, and the scan chains are stitched again by clock net once the
+       tree is built.
+     - runs cts_3 and signoff_2: register latency and hold buffers after the tree
 
 The review recomputed these budgets and found no fault in them: the outline and the macro row (a core of about
 324.6 × 81.2 µm, bands of 19.6 µm and pin channels of 15 µm), the pin counts per edge (19 west, 69 south, 37

@@ -27,8 +27,8 @@ puts "Clock tree: [llength $::bank_clock_pins] bank clock pins taken off the tre
 # Clock gates split by location
 # A gate with hundreds of registers behind it gets a deep tree of its own, which the tree builder can only
 # balance by delay buffers on every other branch. Each gate is cloned until every copy clocks at most
-# CLOCK_GATE_FANOUT registers that lie together, and the copies then stand as sinks of the tree beside the
-# leaf buffers.
+# CLOCK_GATE_FANOUT registers within CLOCK_GATE_SPAN um of each other, and the copies then stand as sinks of
+# the tree beside the leaf buffers.
 proc sink_location {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -38,12 +38,8 @@ proc sink_location {iterm} {
   return [list $x $y]
 }
 
-proc split_sinks {sinks limit} {
+proc split_sinks {sinks limit span} {
   set count [llength $sinks]
-  set groups [expr {int(ceil(double($count) / $limit))}]
-  if {$groups <= 1} {
-    return [list $sinks]
-  }
   set located {}
   set xs {}
   set ys {}
@@ -55,6 +51,13 @@ proc split_sinks {sinks limit} {
   }
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
+  set groups [expr {int(ceil(double($count) / $limit))}]
+  if {$groups <= 1 && $count > 1 && max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0]) > $span} {
+    set groups 2
+  }
+  if {$groups <= 1} {
+    return [list $sinks]
+  }
   set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
   set located [lsort -integer -index $index $located]
   set first [expr {round(double($count) * ($groups / 2) / $groups)}]
@@ -66,7 +69,7 @@ proc split_sinks {sinks limit} {
   foreach entry [lrange $located $first end] {
     lappend high [lindex $entry 0]
   }
-  return [concat [split_sinks $low $limit] [split_sinks $high $limit]]
+  return [concat [split_sinks $low $limit $span] [split_sinks $high $limit $span]]
 }
 
 proc place_at_centre {inst sinks} {
@@ -98,7 +101,7 @@ foreach gate $gates {
       lappend sinks $iterm
     }
   }
-  set groups [split_sinks $sinks $::env(CLOCK_GATE_FANOUT)]
+  set groups [split_sinks $sinks $::env(CLOCK_GATE_FANOUT) [expr {$::env(CLOCK_GATE_SPAN) * $dbu}]]
   place_at_centre $gate [lindex $groups 0]
   set index 0
   foreach group [lrange $groups 1 end] {

@@ -89,6 +89,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets clock_tru
 # Each gate copy drives its registers directly. ICGx4 copies of 24 registers reached 138 ps of slew at SS once
 # routed (run signoff_2); ICGx8DC copies of 16 keep within the clock slew limit.
 export CLOCK_GATE_FANOUT = 16
+export CLOCK_GATE_SPAN = 30
 export CLOCK_GATE_MASTER = ICGx8DC_ASAP7_75t_L
 
 # Estimated delay of a bank's tap and of one delay buffer at the slow corner, in ps
