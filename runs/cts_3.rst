@@ -125,12 +125,36 @@ is set by the clock pin on the west edge and the tree's root at the middle of th
 The banks' clocks lead their 74 interface registers by 36.8 to 78.4 ps (50 ps aimed at), as in cts_2, since the
 taps are placed the same way.
 
+Clock slew behind the gate copies
+---------------------------------
+
+Run :doc:`signoff_2` routed F's tree and read 138 ps of clock slew at SS behind the ``ICGx4`` copies, with
+2,949 clock pins over 60 ps. Two more variants started from the 3_place database of signoff_2 (the RTL and
+synthesis of commit 2e4e9a4), and the tree step now reports the worst clock-pin slew in its placement
+estimate:
+
+G
+    F with ``ICGx8DC`` copies of at most 16 registers (354 copies). One copy, ``config_registers/active_gate/
+    gate_clone_1``, clocked four ``cfg_len`` registers far from its twelve ``cfg_table`` registers, and read
+    134 ps; 16 pins were over 60 ps.
+H
+    G with a copy split again while its registers spread over more than 30 um (``CLOCK_GATE_SPAN``).
+
+::
+
+    H: Clock tree: worst slew at a register's clock pin 39.7 ps at the slow corner
+    H: Clock tree: register latency at the slow corner, min 390.6 mean 412.5 max 441.6 ps, spread 51.1 ps
+    H: Clock tree: common path of 3 cells from the pin, 485 clock buffers, 459 clock gates
+    H: Clock tree: timing repair added 885 cells, 853 of them hold buffers
+    H: Clock tree: slow corner, setup WNS 0.14 ps TNS 0.0 ps, hold WNS 25.01 ps TNS 0.0 ps
+    H: Clock tree: fast corner, setup WNS 173.21 ps TNS 0.0 ps, hold WNS 10.00 ps TNS 0.0 ps
+
 Decision
 --------
 
-F is the flow from now on: ``CLOCK_TRUNK_STEP`` 100, ``CLOCK_GATE_FANOUT`` 24, ``CLOCK_GATE_MASTER``
-``ICGx4_ASAP7_75t_L``, ``CTS_ARGS`` with ``-clk_nets clock_trunk_3``, early gates padded only, and the chains
-stitched again in the tree's own step.
+H is the flow from now on: ``CLOCK_TRUNK_STEP`` 100, ``CLOCK_GATE_FANOUT`` 16, ``CLOCK_GATE_SPAN`` 30,
+``CLOCK_GATE_MASTER`` ``ICGx8DC_ASAP7_75t_L``, ``CTS_ARGS`` with ``-clk_nets clock_trunk_3``, early gates padded
+only, and the chains stitched again in the tree's own step. G and H were not taken through global route here.
 
 Global route of F
 -----------------

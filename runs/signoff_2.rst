@@ -46,3 +46,9 @@ Fix
 Commit 8e27e9c: gate copies clock at most 16 registers and are ``ICGx8DC``, the tree step reports the worst
 clock-pin slew, and the ECO sizes clock gates within their family (up to ``ICGx8DC``) and splits a gate by
 copying every input. The next run is :doc:`signoff_3`.
+
+A trial of the fixed ECO script on this run's routed database, outside the build and stopped before detailed
+routing, sized 243 clock gates up one step and split one buffer. Clock pins over 60 ps at SS fell from 2,949 to
+51 (worst 67.7 ps), and the repair then left setup at +1.03 ps and hold at +20.0 ps at FF in the ECO's
+placement-based view, with 7,118 new cells, most of them hold buffers after the gates' latency changed. That
+count is why the tree itself now keeps the clock slew (run signoff_3) rather than leaving it to the ECO.
