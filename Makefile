@@ -104,9 +104,10 @@ include flow/views.mk
 
 .PHONY: signoff
 
+# The views come first, since sign-off compares them with the committed ones.
 signoff: gds
 	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/snowstorm_che.toml -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory -k check-congestion own-checks test-own-checks || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status

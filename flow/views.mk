@@ -3,10 +3,11 @@
 VIEW_RESULTS = build/flow/results/asap7/snowstorm_che/eco
 VIEWS = build/views
 
-# LEF and Liberty are committed here, and sign-off compares them with each new build
+# LEF and Liberty of the release are committed here, and sign-off compares them with each new build. Only
+# make commit-views copies the built ones over them.
 COMMITTED_VIEWS = views
 
-.PHONY: views check-views test-check-views
+.PHONY: views commit-views check-views test-check-views
 
 # Each Liberty view is written in a session of its own (see flow/views.tcl)
 views: eco
@@ -27,10 +28,12 @@ views: eco
 	cp constraints/shift.sdc $(VIEWS)/snowstorm_che.shift.sdc
 	mv $(VIEWS)/snowstorm_che_slow.lib $(VIEWS)/snowstorm_che_ss.lib
 	mv $(VIEWS)/snowstorm_che_fast.lib $(VIEWS)/snowstorm_che_ff.lib
-	@mkdir -p $(COMMITTED_VIEWS)
-	cp $(VIEWS)/snowstorm_che.lef $(VIEWS)/snowstorm_che_ss.lib $(VIEWS)/snowstorm_che_ff.lib $(COMMITTED_VIEWS)/
 	@ls -l $(VIEWS)
 	@$(MAKE) --no-print-directory -k check-views test-check-views
+
+commit-views:
+	@mkdir -p $(COMMITTED_VIEWS)
+	cp $(VIEWS)/snowstorm_che.lef $(VIEWS)/snowstorm_che_ss.lib $(VIEWS)/snowstorm_che_ff.lib $(COMMITTED_VIEWS)/
 
 # LEF and Liberty as the SoC reads them, in a fresh session per corner with the kit's views
 # Frozen outline, in um
