@@ -45,14 +45,11 @@ proc extract {name} {
   }
 }
 
-# Clock pins of registers and banks
+# Clock pins of registers, banks, gates and clock buffers. A bank tap's feed net reached 322 ps at SS in
+# run signoff_3, over the Liberty limit, so the buffers inside the tree are held to the same limit.
 proc clock_sinks {} {
   set sinks {}
   foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {![$master isSequential] && ![$master isBlock]} {
-      continue
-    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
@@ -99,7 +96,7 @@ proc status {title} {
       incr over
     }
   }
-  puts [format "  worst clock slew at a register or bank %.1f ps at %s (slow corner); %d pins over %s ps" \
+  puts [format "  worst clock slew at a clock pin %.1f ps at %s (slow corner); %d pins over %s ps" \
     $slew $pin $over $::clock_slew_limit]
 }
 
@@ -115,7 +112,7 @@ extract before
 read_sdc $::env(SNOWSTORM_SDC)
 set_propagated_clock [all_clocks]
 set sinks [clock_sinks]
-status "before, [llength $sinks] clock pins at registers"
+status "before, [llength $sinks] clock pins"
 report_checks -path_delay max -scenes $slow -format end -group_path_count 10
 report_checks -path_delay min -scenes $fast -format end -group_path_count 10
 
@@ -156,7 +153,7 @@ foreach inst [$block getInsts] {
 
 # Slew at registers' clock pins: each driver of a clock net with a sink over the limit, a buffer or a clock
 # gate, takes the next larger cell of its family. A driver that is already the largest gets a copy, fed from
-# the same nets and placed at the centre of the farther half of its sinks, which it then drives. Up to three
+# the same nets and placed at the centre of the farther half of its sinks, which it then drives. Up to five
 # rounds.
 proc larger {master} {
   set name [$master getName]
@@ -244,7 +241,7 @@ proc split_clock_net {driver} {
   puts "ECO timing: clock net [$net getName] split, [llength $far] of [llength $sinks] sinks to $name"
 }
 
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 5} {incr round} {
   set drivers [dict create]
   foreach pin $sinks {
     if {[get_property $pin slew_max] <= $clock_slew_limit} {
