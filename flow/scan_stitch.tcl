@@ -18,9 +18,24 @@ proc clock_driver_of {inst} {
   return ""
 }
 
-# Registers with a synchronous reset keep Yosys's cell type in their names
+# Registers that the reset clears. Yosys names a flop with a synchronous clear after its cell type, so an
+# active-high clear that overrides the enable shows in the name. The clear must come from the reset
+# synchronizer, and the clock must not pass a gate, which may stay closed through the reset.
 proc has_reset {inst} {
-  return [string match {*$_SDFF*} [$inst getName]]
+  if {![string match {*$_SDFF_PP[01]_} [$inst getName]] && ![string match {*$_SDFFE_PP[01]P_} [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  foreach cell [get_fanin -to [get_pins "[$inst getName]/D"] -startpoints_only -flat -only_cells] {
+    if {[string match {reset_sync/stage3*} [get_full_name $cell]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 set flops {}

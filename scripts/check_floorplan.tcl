@@ -316,10 +316,18 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   incr stitched
 
-  # Each chain ends on a register with a synchronous reset, so that scan_out is known after reset. Such
-  # registers keep Yosys's cell type ($_SDFF...) in their names.
-  if {[string match SDFH* [[$driver getMaster] getName]] && ![string match {*$_SDFF*} [$driver getName]]} {
-    fail "scan: chain $chain ends on [$driver getName], a register without reset"
+  # Each chain ends on a register that the reset clears, on a clock that no gate stops, so that scan_out is
+  # known after reset. Such registers keep Yosys's cell type ($_SDFF_PP0_ and the like) in their names.
+  if {[string match SDFH* [[$driver getMaster] getName]]} {
+    set name [$driver getName]
+    if {![string match {*$_SDFF_PP[01]_} $name] && ![string match {*$_SDFFE_PP[01]P_} $name]} {
+      fail "scan: chain $chain ends on $name, a register without reset"
+    } else {
+      set clock_driver [chain_driver [[$driver findITerm CLK] getNet]]
+      if {$clock_driver ne "NULL" && [string match ICG* [[$clock_driver getMaster] getName]]} {
+        fail "scan: chain $chain ends on $name, behind a clock gate"
+      }
+    }
   }
 
   # Walk back from scan_out through buffers and inverters to scan_in
