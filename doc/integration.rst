@@ -75,8 +75,8 @@ The banks' clock pins are tapped about 50 ps ahead of their registers to give th
 Item                                               Value                    Run
 =================================================  =======================  =====================
 pin                                                ``core_clk``, west, M4
-mean clock arrival at the registers, SS            RUN_FINAL_LATENCY_SS     RUN_FINAL
-mean clock arrival at the registers, FF            RUN_FINAL_LATENCY_FF     RUN_FINAL
+mean clock arrival at the registers, SS            385.7 ps                 signoff_3
+mean clock arrival at the registers, FF            260.9 ps                 signoff_3
 =================================================  =======================  =====================
 
 The port budgets assume that the registers at the SoC end of each port path are clocked at the same time as the
@@ -107,7 +107,7 @@ location after placement, and each one starts and ends at the west edge.
 Item                           Value                                                         Run
 =============================  ============================================================  ==========
 chains                         8
-chain length                   1,419 or 1,420 flops                                          signoff_1
+chain length                   1,416 or 1,417 flops                                          signoff_3
 shift rate                     100 MHz on ``core_clk``
 ``scan_en`` high               selects shift, opens every clock gate and disables the banks
 stage                          ``SDFH`` flops, whose only output is inverted
@@ -140,9 +140,9 @@ the block at exactly these points. The static IR drop limit of 3% per rail is th
 the SoC's own grid up to the feed points comes on top of it.
 
 The specification assumes 2.5 mW for each SRAM macro. Sign-off's analysis runs at the typical corner with the
-activity of the testbench's sustained workload, where each SRAM draws RUN_FINAL_SRAM_MW from its Liberty model.
-That is above 2.5 mW, so no higher figure was forced on the macros. The resulting drop is RUN_FINAL_IR_VDD on VDD
-and RUN_FINAL_IR_VSS on VSS, with RUN_FINAL_POWER_MW for the whole block (run RUN_FINAL). These figures rest on the
+activity of the testbench's sustained workload, where each SRAM draws 3.12 mW from its Liberty model.
+That is above 2.5 mW, so no higher figure was forced on the macros. The resulting drop is 1.70% (11.9 mV) on VDD
+and 1.61% (11.3 mV) on VSS, with 54.0 mW for the whole block (run signoff_3). These figures rest on the
 kit's typical-only view of ``fakeram_256x64`` and are estimates. Each of the four copies draws this power from the
 SoC's grid.
 

@@ -111,3 +111,21 @@ of routing tiles over capacity before the clock tree, and the global router's ov
      - 0 (global route)
      - not routed
      - 1,045 hold buffers after the tree (3,722 in cts_2)
+   * - :doc:`signoff_2`
+     - 84,263
+     - detailed route; the timing ECO stopped at its clock slew repair
+     - -7.21 at SS, the ECO's extraction
+     - -7.2
+     - -2.75 at FF, the ECO's extraction
+     - 0 (global route)
+     - 0 router
+     - clock slew 138.1 ps at SS, 2,949 clock pins over 60 ps
+   * - :doc:`signoff_3`
+     - 84,255 (sign-off's count)
+     - timing ECO with a full detailed route, GDS, whole sign-off
+     - +16.77 at SS, sign-off
+     - 0
+     - +3.62 at FF, sign-off
+     - 0 (global route); at most 24.0% (M2) over the combining network
+     - 0 router, 1 DRC marker (V1.S.2)
+     - 91,329 cells placed, 486,683 um of wire, SLVT 15.23%
