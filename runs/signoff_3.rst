@@ -94,3 +94,18 @@ on an ungated clock, and the floorplan check, run on this database, fails on exa
     FAIL scan: chain 6 ends on correlator/operand_a\[12\]$_SDFF_PN0_, a register without reset
 
 The next run is signoff_4, from a clean clone of commit 80010c5.
+
+Release run on this build
+-------------------------
+
+With the views committed (commit 9d49d06), ``signoff run signoff/snowstorm_che.toml --release -j 6`` ran in the
+same clone on the same build::
+
+    FAIL  rebuilt      3 of 4 items passed, 0 s
+            fail pending/*: nothing fails under the pending row snowstorm_che:rebuilt: remove the row
+    FAIL  electrical   11 of 13 items passed, 256 s
+    FAIL  drc          3 of 4 items passed, 1238 s
+    SIGNOFF FAIL snowstorm_che (not signed off): 27 passed; failed: drc, electrical, rebuilt; not applicable: frozen, antenna, levels, faults
+
+The committed views equal the rebuilt ones; the rebuilt row stays for builds of later commits, whose layout
+differs. The release bars fail the two open items, as they must.
