@@ -259,7 +259,16 @@ for {set round 0} {$round < 5} {incr round} {
   }
   dict for {name inst} $drivers {
     set master [larger [$inst getMaster]]
-    if {$master eq ""} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+      }
+    }
+    if {$master eq "" && $loads < 2} {
+      # A copy of a trunk buffer took its one load and left the buffer driving nothing (run signoff_4)
+      puts "ECO timing: clock driver $name is the largest of its family and drives one pin, left as it is"
+    } elseif {$master eq ""} {
       split_clock_net $inst
     } else {
       puts "ECO timing: clock driver $name from [[$inst getMaster] getName] to [$master getName]"

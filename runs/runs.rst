@@ -129,3 +129,12 @@ of routing tiles over capacity before the clock tree, and the global router's ov
      - 0 (global route); at most 24.0% (M2) over the combining network
      - 0 router, 1 DRC marker (V1.S.2)
      - 91,329 cells placed, 486,683 um of wire, SLVT 15.23%
+   * - :doc:`signoff_4`
+     - 84,255 (sign-off's count)
+     - timing ECO with a full detailed route, GDS, whole sign-off
+     - +9.94 at SS, sign-off
+     - 0
+     - -2.41 at FF, sign-off (49 endpoints)
+     - 0 (global route); at most 24.0% (M2) over the combining network
+     - 0 router, DRC pass
+     - 91,142 cells placed, 486,739 um of wire, SLVT 15.35%
