@@ -18,10 +18,11 @@ check-floorplan:
 	  $(OPENROAD_CMD) -no_splash $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
 # A floorplan with a rotated bank, an ingress pin on the north edge, an open seam, a plain flop and a chain
-# that ends on a register without reset, checked with signals allowed up to M8: the check must fail, once for
-# each of these misses.
+# that ends on a register without reset and reaches scan_out without the gate, checked with signals allowed up
+# to M8: the check must fail, once for each of these misses.
 FLOORPLAN_MISSES := "is R90" "s_axis_tdata[0] is on the north edge" "no placement blockage covers the seam" \
-  "MAX_ROUTING_LAYER is M8" "is a DFFHQNx1_ASAP7_75t_L" "ends on chain_end, a register without reset"
+  "MAX_ROUTING_LAYER is M8" "is a DFFHQNx1_ASAP7_75t_L" "ends on chain_end, a register without reset" \
+  "scan_out[0] does not pass an AND gate with scan_en"
 
 test-check-floorplan:
 	@mkdir -p $(LOG_DIR); \

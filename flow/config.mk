@@ -53,6 +53,8 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SNOWSTORM_SCAN_STITCH = $(POST_GLOBAL_PLACE_TCL)
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+# scan_out passes an AND gate with scan_en ahead of its port buffer, so that it stays low in the functional mode
+export SCAN_OUT_GATE = AND2x2_ASAP7_75t_L
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -241,7 +241,7 @@ puts "routing layers: $routed signal nets routed"
 
 # Scan
 # Every register is an SDFH whose SE comes from scan_en through buffers, or an even number of inverters.
-# Chains are traced once scan_out is driven by a register.
+# Chains are traced once scan_out is driven by a register, through an AND gate with scan_en.
 proc chain_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -316,9 +316,21 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   incr stitched
 
+  # scan_out passes an AND gate with scan_en, so that it is held low while scan_en is low
+  set chain_net $net
+  set enable_net [expr {[string match AND2* [[$driver getMaster] getName]] ? [[$driver findITerm B] getNet] : "NULL"}]
+  if {$enable_net ne "NULL" && [port_behind $enable_net] eq "scan_en"} {
+    set chain_net [[$driver findITerm A] getNet]
+    while {[set driver [chain_driver $chain_net]] ne "NULL" && [regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      set chain_net [[$driver findITerm A] getNet]
+    }
+  } else {
+    fail "scan: scan_out\[$chain\] does not pass an AND gate with scan_en"
+  }
+
   # Each chain ends on a register that the reset clears, on a clock that no gate stops, so that scan_out is
   # known after reset. Such registers keep Yosys's cell type ($_SDFF_PP0_ and the like) in their names.
-  if {[string match SDFH* [[$driver getMaster] getName]]} {
+  if {$driver ne "NULL" && [string match SDFH* [[$driver getMaster] getName]]} {
     set name [$driver getName]
     if {![string match {*$_SDFF_PP[01]_} $name] && ![string match {*$_SDFFE_PP[01]P_} $name]} {
       fail "scan: chain $chain ends on $name, a register without reset"
@@ -330,9 +342,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
   }
 
-  # Walk back from scan_out through buffers and inverters to scan_in
+  # Walk back from scan_out through the gate, buffers and inverters to scan_in
   set length 0
-  set net [$out getNet]
+  set net $chain_net
   while {1} {
     set driver [chain_driver $net]
     if {$driver eq "NULL"} {

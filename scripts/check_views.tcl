@@ -288,13 +288,22 @@ proc budget {name key} {
   error "no $key budget for $name"
 }
 
-# scan_en is held low in the functional views, which give it no arc.
-set untimed {scan_en}
+# scan_en is held low in the functional views, which give it no arc, and scan_out, which a gate holds low
+# with it, has none either. Both are timed at the shift rate in the shift mode's constraints.
+set untimed {scan_en scan_out*}
+proc is_untimed {name} {
+  foreach pattern $::untimed {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 set checked {}
 foreach port [get_ports *] {
   set name [get_name $port]
   set direction [get_property $port direction]
-  if {$name eq "core_clk" || $name in $untimed} {
+  if {$name eq "core_clk" || [is_untimed $name]} {
     continue
   }
   lassign [budget $name $direction] minimum maximum

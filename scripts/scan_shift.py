@@ -243,8 +243,11 @@ def is_scan_flop(cell):
     return cell.startswith("SDFH")
 
 
-def walk_back(net, drivers, instances):
-    """Follows a scan path back through buffers and inverters to a scan flop or a port."""
+def walk_back(net, drivers, instances, through_gate=False):
+    """Follows a scan path back through buffers and inverters to a scan flop or a port.
+
+    From a scan_out port it also passes the AND gate whose other input is scan_en (through_gate), by its A pin.
+    """
     inversions = 0
     for _ in range(1000):
         if net not in drivers:
@@ -261,6 +264,12 @@ def walk_back(net, drivers, instances):
         elif cell.startswith("INV"):
             inversions += 1
             net = pins.get("A", "")
+        elif through_gate and cell.startswith("AND2"):
+            flop, enable, enable_inversions = walk_back(pins.get("B", ""), drivers, instances)
+            if flop is not None or enable != "scan_en" or enable_inversions % 2:
+                raise ChainFault(f"the scan path to {net} passes through {name} ({cell}), not gated by scan_en")
+            through_gate = False
+            net = pins.get("A", "")
         else:
             raise ChainFault(f"the scan path to {net} passes through {name} ({cell})")
     raise ChainFault(f"the scan path to {net} does not end")
@@ -270,7 +279,7 @@ def trace_chains(instances, drivers):
     chains = []
     for chain in range(CHAINS):
         flops = []
-        name, net, _ = walk_back(f"scan_out[{chain}]", drivers, instances)
+        name, net, _ = walk_back(f"scan_out[{chain}]", drivers, instances, through_gate=True)
         while name is not None:
             flops.append(name)
             if len(flops) > len(instances):
@@ -323,7 +332,7 @@ def inversions(chains, instances, drivers):
             _, _, link = walk_back(instances[name][1].get("SI", ""), drivers, instances)
             parity ^= (link + 1) & 1
             state.append(parity)
-        _, _, link = walk_back(f"scan_out[{chain}]", drivers, instances)
+        _, _, link = walk_back(f"scan_out[{chain}]", drivers, instances, through_gate=True)
         outs.append(parity ^ (link & 1))
         states.append(state)
     return states, outs

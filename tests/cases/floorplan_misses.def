@@ -1,5 +1,5 @@
 # Snowstorm-CHE floorplan with a rotated bank, an ingress pin on the north edge, open seams, a plain flop and a
-# scan chain that ends on a register without reset
+# scan chain that ends on a register without reset and drives scan_out with no gate
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
