@@ -114,7 +114,11 @@ stage                          ``SDFH`` flops, whose only output is inverted
 =============================  ============================================================  ==========
 
 Each stage inverts the shifted bit, so the bit that leaves ``scan_out[i]`` after passing through n flops is the bit
-that entered ``scan_in[i]``, inverted n times. ``scan_en`` is constant in each mode. The SoC must change it only
+that entered ``scan_in[i]``, inverted n times. Each ``scan_out[i]`` passes an AND gate with ``scan_en`` ahead of its
+port buffer, so it is low whenever ``scan_en`` is low: it does not toggle in the functional mode, and it is known
+from the first clock edge of a reset. The tester reads the first bit of an unload once ``scan_en`` is high, as
+usual. The functional views give ``scan_out`` no arc for that reason; its timing is the shift mode's.
+``scan_en`` is constant in each mode. The SoC must change it only
 while ``core_clk`` is stopped or runs at the shift rate, since the functional views are written with ``scan_en``
 low and give it no arc. The paths from ``scan_en`` were closed within two functional cycles, so one shift cycle
 leaves ample margin. A shift leaves every flop undefined, so the SoC must reset the block after shift and before

@@ -17,7 +17,7 @@ Port               Dir    Width  Edge   Meaning
 ``core_rst_n``     in     1      west   synchronous reset, active low
 ``scan_en``        in     1      west   scan shift enable, also the test enable of every clock gate
 ``scan_in``        in     8      west   scan chain inputs
-``scan_out``       out    8      west   scan chain outputs, tied low in the RTL and stitched by the flow
+``scan_out``       out    8      west   scan chain outputs, tied low in the RTL, stitched by the flow, low while ``scan_en`` is low
 ``s_axis_tdata``   in     64     south  two estimates, or configuration data
 ``s_axis_tuser``   in     2      south  bit 0 first beat of a slot, bit 1 configuration beat
 ``s_axis_tlast``   in     1      south  last beat of a slot or packet

@@ -498,7 +498,8 @@ abstract macro model, which has one timing corner, and are estimates.
 
 Every flop is on one of eight scan chains. ``SDFH`` scan flops are swapped in after the floorplan and the chains
 are stitched after global placement. ``SDFH`` has only an inverted output, so the chains invert. ``scan_out`` is
-tied low in the RTL until the flow stitches it. Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``che_clock_gate``
+tied low in the RTL until the flow stitches it, through an AND gate with ``scan_en`` that holds it low in the
+functional mode. Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``che_clock_gate``
 with the test enable on ``scan_en``. The gated groups are the weight flops, the Wiener table and its staging copy,
 the correlator datapath and the combiner datapath.
 

@@ -138,3 +138,12 @@ of routing tiles over capacity before the clock tree, and the global router's ov
      - 0 (global route); at most 24.0% (M2) over the combining network
      - 0 router, DRC pass
      - 91,142 cells placed, 486,739 um of wire, SLVT 15.35%
+   * - :doc:`eco_5`
+     - (signoff_4's database)
+     - timing ECO of commit ccbafc7 only, sign-off's timing group
+     - +6.29 at SS, sign-off
+     - 0
+     - +3.33 at FF, sign-off
+     - not rerouted globally
+     - not checked
+     - 6,265 hold buffers in the ECO
