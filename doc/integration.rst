@@ -153,9 +153,9 @@ SoC's grid.
 Views
 =====
 
-``make views`` builds every view from the final database after the ECOs and writes it to ``build/views``. It then
-copies the LEF and the two Liberty files to ``views``, where they are committed, and sign-off checks that each new
-build gives the same files. Each of these three files begins with a line that says it is generated and by what.
+``make views`` builds every view from the final database after the ECOs and writes it to ``build/views``.
+``make commit-views`` copies the LEF and the two Liberty files to ``views``, where they are committed, and sign-off
+checks that each new build gives the same files. Each of these three files begins with a line that says it is generated and by what.
 It ends with the view check below and its failure test.
 
 ==============================  ==================================================================================
@@ -191,7 +191,7 @@ derated by 10% in both directions, and is an estimate.
 corner with only the kit's technology LEF, its cell LEF and Liberty, and the block's two views. It checks the size
 against the die, every pin's edge and layer, the supply pins against the feed points, the obstructions, and that
 LEF and Liberty agree on pins and directions. It then times one instance against the budgets above from the mean
-clock arrival that the view states, and checks that the FF view's clock-to-output stays below 85% of the SS view's
+clock arrival that the view states (``scan_en`` and ``scan_out`` aside, which have no arc in the functional views), and checks that the FF view's clock-to-output stays below 85% of the SS view's
 on every output, and that each view's nominal voltage and temperature are those of the kit's cells at its corner.
 ``make test-check-views`` shows that the check fails on a LEF with one pin moved to the wrong edge and on the SS
 Liberty given as the FF one.

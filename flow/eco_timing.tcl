@@ -361,11 +361,75 @@ foreach net [$block getNets] {
 }
 puts "ECO timing: wires of $destroyed signal nets removed for the detailed router"
 
+# V1 keep-outs at the clock gates
+# The technology LEF gives V1 cuts an 18 nm spacing, but the rules deck asks 23 nm corner to corner between V1
+# cuts with M2 end-caps (V1.S.2). The router put an access via onto the M1 of an ICGx8DC clock pin 18.4 nm from
+# the pin's own V1 in run signoff_5, and 20.6 nm in run signoff_3, the only DRC markers of either run. Every V1
+# shape of a clock gate cell therefore gets a V1 obstruction 23 nm larger on each side while the router runs.
+proc add_gate_via_keepouts {bloat_nm} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set v1 [$tech findLayer V1]
+  set bloat [expr {round($bloat_nm * [$block getDbUnitsPerMicron] / 1000.0)}]
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} {
+      continue
+    }
+    set boxes {}
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] eq $v1} {
+            lappend boxes $box
+          }
+        }
+      }
+    }
+    foreach box [$master getObstructions] {
+      if {[$box getTechLayer] eq $v1} {
+        lappend boxes $box
+      }
+    }
+    # The cell's shapes placed as the instance is: mirrored in y for MX, in x for MY, in both for R180
+    set place [$inst getBBox]
+    set orient [$inst getOrient]
+    foreach box $boxes {
+      if {$orient in {R0 MX}} {
+        set x0 [expr {[$place xMin] + [$box xMin]}]
+        set x1 [expr {[$place xMin] + [$box xMax]}]
+      } elseif {$orient in {MY R180}} {
+        set x0 [expr {[$place xMax] - [$box xMax]}]
+        set x1 [expr {[$place xMax] - [$box xMin]}]
+      } else {
+        error "V1 keep-outs: [$inst getName] has orientation $orient"
+      }
+      if {$orient in {R0 MY}} {
+        set y0 [expr {[$place yMin] + [$box yMin]}]
+        set y1 [expr {[$place yMin] + [$box yMax]}]
+      } else {
+        set y0 [expr {[$place yMax] - [$box yMax]}]
+        set y1 [expr {[$place yMax] - [$box yMin]}]
+      }
+      lappend keepouts [odb::dbObstruction_create $block $v1 [expr {$x0 - $bloat}] [expr {$y0 - $bloat}] \
+        [expr {$x1 + $bloat}] [expr {$y1 + $bloat}]]
+    }
+  }
+  return $keepouts
+}
+
+set keepouts [add_gate_via_keepouts 23]
+puts "ECO timing: [llength $keepouts] V1 keep-outs at the clock gates"
+
 set route_args [list -output_drc $::env(ECO_WORK)/route_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 detailed_route {*}$route_args
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 set report [open $::env(ECO_WORK)/route_drc.rpt]
 set violations [regexp -all -line {^violation type} [read $report]]
 close $report
