@@ -147,3 +147,12 @@ of routing tiles over capacity before the clock tree, and the global router's ov
      - not rerouted globally
      - not checked
      - 6,265 hold buffers in the ECO
+   * - :doc:`signoff_5`
+     - 84,255 (sign-off's count)
+     - timing ECO with a full detailed route, GDS, whole sign-off
+     - +4.28 at SS, sign-off
+     - 0
+     - +4.85 at FF, sign-off
+     - 0 (global route); at most 24.1% (M2) over the combining network
+     - 0 router, 1 DRC marker (V1.S.2)
+     - 91,641 cells placed, 487,011 um of wire, SLVT 15.13%
