@@ -156,3 +156,21 @@ of routing tiles over capacity before the clock tree, and the global router's ov
      - 0 (global route); at most 24.1% (M2) over the combining network
      - 0 router, 1 DRC marker (V1.S.2)
      - 91,641 cells placed, 487,011 um of wire, SLVT 15.13%
+   * - :doc:`signoff_6`
+     - 84,255 (sign-off's count)
+     - signoff_5's database; timing ECO with V1 keep-outs, GDS, whole sign-off
+     - +4.28 at SS, sign-off
+     - 0
+     - +4.85 at FF, sign-off
+     - 0 (global route); at most 24.1% (M2) over the combining network
+     - 0 router, DRC pass
+     - 91,641 cells placed, 487,010 um of wire, SLVT 15.13%
+   * - :doc:`release_6`
+     - 84,255 (sign-off's count)
+     - ``signoff run --release`` on signoff_6's build with its views committed (commit d969ba1): SIGNOFF PASS
+     - +4.28 at SS, sign-off
+     - 0
+     - +4.85 at FF, sign-off
+     - as signoff_6
+     - DRC pass
+     - 30 checks passed, none open

@@ -7,55 +7,52 @@ the bundle, folds the derotation into an 8 × 8 Wiener table and combines the sl
 cycle. It is one flat ASAP7 hard macro, `snowstorm_che`, with one clock (`core_clk`, 1,105.92 MHz), AXI4-Stream
 ports and eight 256 × 64 SRAM macros, implemented with OpenROAD-flow-scripts.
 
-![Routed layout after the timing ECO, run signoff_3](doc/img/layout_routed.png)
+![Routed layout after the timing ECO, run signoff_6](doc/img/layout_routed.png)
 
-The design is **not signed off**. Two full `make signoff` runs from clean clones came close, each failing on
-different items (all in `signoff/pending`):
+Status: `signoff run --release` gave **SIGNOFF PASS** on the layout of run signoff_6 with its views committed
+(release run release_6, commit d969ba1). That layout was not made by one
+`make signoff` from a clean clone: run signoff_5 (a clean clone of commit 4e94d66) built everything up to the timing
+ECO, and signoff_6 reran the ECO and all after it at commit 145c91f in the same checkout. A clean `make signoff` of
+the release commit has not been run, so the criterion of a clean run with SIGNOFF PASS is still open.
 
-- Run signoff_3 (commit 07c9356) passed setup (+16.77 ps) and hold (+3.62 ps) at every corner in both modes, and
-  the rtl, equivalence, gate-level simulation, clocks, IR drop, LVS and power checks. It failed on one DRC marker
-  in the ECO's routing and one clock buffer input at 0.3225 ns of slew at SS. Its release run, with its views
-  committed, passed 27 checks and failed only drc and electrical. The picture and the committed views come from
-  this run.
-- Run signoff_4 (commit 80010c5) fixed both: DRC and slew pass. Its ECO then split a single-load trunk net,
-  and hold missed by 2.41 ps at FF on 49 bank write-data endpoints. The ECO no longer splits such nets; that change
-  has not run through a layout. The own four-state run reads `scan_out` unknown only in the first three cycles
-  after reset is sampled, while the reset passes its synchronizer.
+`runs/signoff.csv` is signoff_6's record.
 
-`runs/signoff.csv` is signoff_4's record.
+## Release
+
+Release 1.0 is commit d969ba1 (views from signoff_6 committed, no pending row). It ships `views/snowstorm_che.lef`,
+`views/snowstorm_che_ss.lib` and `views/snowstorm_che_ff.lib`; the GDS, netlist, SPEF and SDC are rebuilt by
+`make views` (see `doc/integration.rst`). The release run on signoff_6's build at that commit (`runs/release_6.rst`) gave SIGNOFF PASS: 30 checks passed, none open, four not applicable.
 
 ## Targets and results
 
-Rows that name signoff_3 come from `runs/signoff_3.rst`, the whole `signoff run` and the own checks of `make signoff`
-in a clean clone of commit 07c9356, and rows that name signoff_4 from `runs/signoff_4.rst`, the same in a clean clone
-of commit 80010c5. Rows that name place_3 come from that run record on the frozen RTL (commit
-c544079). The RTL of signoff_3 is the frozen RTL with synchronous resets on three datapath registers (commit
-932402b).
+Rows name their run: signoff_6 (`runs/signoff_6.rst`: the ECO and everything after it at commit 145c91f, on the
+database that signoff_5 built from a clean clone of commit 4e94d66), and place_3 (the frozen RTL, commit c544079).
+Earlier runs are in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| core_clk, setup at SS with OCV and 27 ps uncertainty | 904.22 ps, WNS ≥ 0 | +16.77 ps; TT +142.2 ps, FF +200.8 ps | signoff_3 |
-| hold at SS, TT and FF, 8 ps uncertainty | WNS ≥ 0 | SS +18.5 ps, TT +17.2 ps, FF +3.62 ps, both modes (signoff_4: FF -2.41 ps on 49 endpoints) | signoff_3, signoff_4 |
-| scan shift mode | 100 MHz, eight chains | setup +6,536.4 ps at SS; 8 chains of 1,416 or 1,417 flops, shift simulation passes on the final netlist | signoff_3 |
-| clock tree | banks' clocks about 50 ps ahead of their registers | latency 385.7 ps at SS (622.7 in signoff_1), skew 45.8 ps, port skew 15.0 ps; clock slew 35.4 ps at TT (limit 60); banks 60.6 to 78.0 ps ahead at the tree step | signoff_3 |
-| data slew | Liberty's 0.32 ns | passes at SS, TT and FF in signoff_4; one clock buffer input at 0.3225 ns at SS in signoff_3 | signoff_4, signoff_3 |
-| I/O budgets (in 360 ps, out 400 ps, reset 450 ps) | from the mean clock arrival | sdc, constrained and exceptions pass | signoff_3 |
-| outline | 4:1, 46% starting utilization | core 386.64 × 96.66 µm, die 395.28 × 98.82 µm (39,062 µm²), 45.96% at the floorplan | place_3, signoff_3 |
-| placed cells | about 50,000 planned (limit 100,000) | 84,255 after synthesis (sign-off's count); 91,329 placed after the ECO | signoff_3 |
-| drain of an 8-slot bundle | ≤ 8,192 cycles | 8,191 | signoff_3 bench |
-| first estimate after the closing beat | ≤ 200 cycles | 126 worst over all runs | signoff_3 bench |
-| bit-exact against the model | every beat | bench and gatesim pass | signoff_3 |
-| coverage | 90% lines and branches | 99.13% lines, 98.44% branches | signoff_3 |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | signoff_3 |
-| routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, routing check passes, 0 router violations, 486,683 µm | signoff_3 |
-| DRC and LVS | clean | both pass in signoff_4; signoff_3 had one V1.S.2 marker | signoff_4, signoff_3 |
-| congestion over the combining network | zero overflow, ≤ 85% per layer | overflow 0, at most 24.0% (M2) at global route | signoff_3 |
-| static IR drop | 3% per rail, 2.5 mW per SRAM | 1.70% on VDD (11.9 mV), 1.61% on VSS; SRAMs 3.12 mW each from Liberty at the workload | signoff_3 |
-| power | none set | 54.00 mW at TT on the workload, 12.09 mW of it in the clock | signoff_3 |
-| SLVT share | ≤ 32% of cells | 15.23% of 91,329 cells | signoff_3 |
-| RTL against the final netlist | proved or simulated equal | rtl and equiv pass; 66 of 35,095 compare points rest on random cycles | signoff_3 |
-| four-state run | no control output unknown after reset | passes on the RTL; on the final netlist `m_axis_tdata` is known while valid, `scan_out` unknown in the first 3 cycles after reset is sampled (583 in signoff_3) | signoff_4 |
-| hand-off views | LEF and Liberty at SS and FF as the SoC reads them | view check passes | signoff_3 |
+| core_clk, setup at SS with OCV and 27 ps uncertainty | 904.22 ps, WNS ≥ 0 | +4.28 ps; TT +138.8 ps, FF +197.7 ps | signoff_6 |
+| hold at SS, TT and FF, 8 ps uncertainty | WNS ≥ 0 | SS +27.6 ps, TT +15.7 ps, FF +4.85 ps, both modes | signoff_6 |
+| scan shift mode | 100 MHz, eight chains | setup +6,534.6 ps at SS; 8 chains of 1,416 or 1,417 flops, shift simulation passes on the final netlist | signoff_6 |
+| clock tree | banks' clocks about 50 ps ahead of their registers | latency 375.6 ps at SS (622.7 in signoff_1), 252.3 ps at FF; skew 48.8 ps, port skew 14.9 ps; clock slew 35.0 ps at TT (limit 60); banks 60.8 to 79.8 ps ahead at the tree step (signoff_5) | signoff_6 |
+| data slew | Liberty's 0.32 ns | passes at SS, TT and FF; worst 0.2866 ns at SS | signoff_6 |
+| I/O budgets (in 360 ps, out 400 ps, reset 450 ps) | from the mean clock arrival | sdc, constrained and exceptions pass | signoff_6 |
+| outline | 4:1, 46% starting utilization | core 386.64 × 96.66 µm, die 395.28 × 98.82 µm (39,062 µm²), 45.96% at the floorplan | place_3, signoff_6 |
+| placed cells | about 50,000 planned (limit 100,000) | 84,255 after synthesis (sign-off's count); 91,641 placed after the ECO | signoff_6 |
+| drain of an 8-slot bundle | ≤ 8,192 cycles | 8,191 | signoff_6 bench |
+| first estimate after the closing beat | ≤ 200 cycles | 126 worst over all runs | signoff_6 bench |
+| bit-exact against the model | every beat | bench and gatesim pass | signoff_6 |
+| coverage | 90% lines and branches | 99.13% lines, 98.44% branches | signoff_6 |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | signoff_6 |
+| routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, routing check passes, 0 router violations, 487,010 µm | signoff_6 |
+| DRC and LVS | clean | both pass (the deck runs on a sample of windows) | signoff_6 |
+| congestion over the combining network | zero overflow, ≤ 85% per layer | overflow 0, at most 24.1% (M2) at global route | signoff_5 |
+| static IR drop | 3% per rail, 2.5 mW per SRAM | 1.70% on VDD (11.9 mV), 2.11% on VSS (14.8 mV); SRAMs 3.12 mW each from Liberty at the workload | signoff_6 |
+| power | none set | 54.20 mW at TT on the workload, 12.29 mW of it in the clock | signoff_6 |
+| SLVT share | ≤ 32% of cells | 15.13% of 91,641 cells | signoff_6 |
+| RTL against the final netlist | proved or simulated equal | rtl and equiv pass | signoff_6 |
+| four-state run | no control output unknown after reset | passes on the RTL and on the final netlist (3,245 cycles) | signoff_6 |
+| hand-off views | LEF and Liberty at SS and FF as the SoC reads them | view check passes | signoff_6 |
 
 ## Size
 
@@ -70,8 +67,7 @@ two taps would save about 8,000 cells but double the drain to 16,384 cycles, abo
 
 The test command is `make ci`. It runs the reference model's unit tests, the sign-off command's lock, design, bench,
 coverage and mutants checks, the flow through global placement with its placement gate, the floorplan check and its
-failure demonstration, and `signoff run --early` on the placed database. On 5 threads with an empty HOME it took
-15.7 minutes at commit 2e4e9a4, 15.0 at 505a6fb and 13.6 at 37a90a1.
+failure demonstration, and `signoff run --early` on the placed database. On 5 threads with an empty HOME it took 18.0 minutes at commit 602460f and 15.7 at 2e4e9a4.
 
 | Target | What it does |
 | --- | --- |
@@ -85,7 +81,7 @@ failure demonstration, and `signoff run --early` on the placed database. On 5 th
 | `make eco`, `make gds` | the ECOs on the filled database, under `build/flow/results/asap7/snowstorm_che/eco`: names (`flow/eco_names.tcl`), then timing (`flow/eco_timing.tcl`: slew, clock slew, setup and hold repair with OpenRCX parasitics, then every signal net routed again), then the final report and the GDS |
 | `make check-congestion`, `make test-check-congestion` | overflow and track use over the combining network, and its failure on a lowered limit |
 | `make own-checks`, `make test-own-checks` | scan shift simulation, four-state run, SLVT share and the floorplan check on the final database, and their failures on faulty inputs |
-| `make signoff` | the flow to GDS with the ECOs, the hand-off views and their check, the full `signoff` run with `--record`, the congestion check, and the own checks and their failure tests; about 2 hours 20 minutes on 8 threads from a clean checkout (run signoff_3) |
+| `make signoff` | the flow to GDS with the ECOs, the hand-off views and their check, the full `signoff` run with `--record`, the congestion check, and the own checks and their failure tests; about 2 hours 20 minutes on 8 threads from a clean checkout (runs signoff_3 and signoff_5) |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty at SS and FF (one session per corner), netlist, SPEF and SDC (see `doc/integration.rst`), then `make check-views` and `make test-check-views` |
 | `make check-views`, `make test-check-views` | the LEF and Liberty read as the SoC reads them, in a fresh session per corner, and the check's failure on a moved pin and on a view of the wrong corner |
 | `make commit-views` | copies the built LEF and Liberty into `views/`, which sign-off's rebuilt check compares with every build |
@@ -94,7 +90,7 @@ failure demonstration, and `signoff run --early` on the placed database. On 5 th
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with
 OpenROAD and Yosys (read_slang), Verilator, Icarus Verilog, KLayout, Python 3 with pytest, jq, and ImageMagick for
 the pictures. `build/` holds every result and is not committed. `views/` holds the committed LEF and Liberty
-views, generated by `make views` and `make commit-views` from run signoff_3.
+views, generated by `make views` and `make commit-views` from run signoff_6.
 
 The block is one flat level, so there is no hierarchy, no budget split between levels and no flat-timing script.
 
@@ -119,23 +115,23 @@ The block is one flat level, so there is no hierarchy, no budget split between l
 
 ## Open items
 
-Figures are from runs signoff_3 and signoff_4 as named.
+Figures are from runs signoff_5 and signoff_6 as named.
 
-- Hold at FF in signoff_4: -2.41 ps on 49 bank write-data endpoints, in both modes, after the ECO split the
-  single-load trunk net `clock_trunk_2`. The ECO now leaves such a driver alone (not yet run). Setup was +9.94 ps
-  at SS.
-- Four-state run on the final netlist (signoff_4): `scan_out` is unknown in the first three cycles after reset is
-  sampled, since every chain ends on a flop that the reset clears and the reset takes three cycles through its
-  synchronizer. The check stays as strict as it is and fails.
-- The committed views come from signoff_3; a later layout differs from them until they are committed again.
-- The DRC marker of signoff_3 (V1.S.2, via corner spacing) did not recur in signoff_4, whose deck also ran on a
-  sample of 80 of 400 windows. Its cause was not traced.
-- The timing ECO still routes every signal net again after its repair, and its hold margin of 20 ps inserted
-  3,227 (signoff_3) and 5,079 (signoff_4) hold buffers. Routing only the changed nets crashed with 2.18 million
-  violations in run eco_1 and was not tried again. Its own extraction after routing read setup and hold within
-  0.01 ps of sign-off in signoff_3.
-- The bank taps lead their interface registers by 60.6 to 78.0 ps at the tree step, against the 50 ps planned, and
-  a tap's feed buffer stands far from its tap, which caused the slew miss of signoff_3.
+- No `make signoff` from a clean clone of the release commit has run. signoff_6 reused signoff_5's database up to the
+  timing ECO; the flow repeats exactly at a fixed thread count (signoff_6's ECO repaired the same 7,333 cells as
+  signoff_5's), but a clean run with SIGNOFF PASS has not been seen.
+- The DRC deck runs on a sample of the die's windows. The only markers found (V1.S.2 in signoff_3 and signoff_5)
+  were router access vias 18.4 and 20.6 nm from an ICGx8DC clock pin's own V1, where the deck asks 23 nm and the
+  technology LEF 18 nm. The timing ECO now keeps V1 23 nm clear of every clock gate's V1 shapes while it routes; the
+  flow's first detailed route (before the ECO) does not, and its wiring is replaced by the ECO's.
+- The timing ECO still routes every signal net again after its repair. Routing only the changed nets crashed in run
+  eco_1 (a connectivity break, then a segmentation fault) and was not tried again. Its own extraction read setup
+  and hold within 0.02 ps of sign-off in signoff_5 and signoff_6. Its hold margin of 20 ps inserted 1,994 hold
+  buffers in signoff_6.
+- The bank taps lead their interface registers by 60.8 to 79.8 ps at the tree step, against the 50 ps planned.
+  Each tap's feed buffer stands beside the tree buffer that it taps, at the centre of the die, and drives up to
+  176 µm of wire to its bank. The tap inputs read up to 348 ps of slew at SS before the ECO and 161.5 ps after it,
+  against the ECO's own target of 60 ps; sign-off's clock pin slew (35.0 ps at TT) and the Liberty limit pass.
 - Two mutants survive, one in each draw, and neither can be seen at the ports. One inverts the clock of the weight
   gate at row 2, column 4, so its entry loads the same weight half a cycle early, and nothing reads that row at
   that edge. The other holds `test_delta`'s load enable at 1. It then takes extra values during a test, but at
@@ -145,5 +141,4 @@ Figures are from runs signoff_3 and signoff_4 as named.
 - The cell count is 1.7 times the plan (see Size).
 - Signal slew at FF reads worse than at SS on long nets, because sign-off extracts once for every corner and the
   FF Liberty gives the loads 15 to 17% more input capacitance (NAND2x1 A pin, 1.079 fF against 0.925 fF). The
-  Liberty limit is 0.32 ns at both corners. A session of our own with a different set of FF libraries read the
-  opposite order on one pin of the database of run eco_2 (0.285 ns at FF, 0.304 ns at SS); the two were not reconciled.
+  Liberty limit is 0.32 ns at both corners.
