@@ -67,7 +67,7 @@ two taps would save about 8,000 cells but double the drain to 16,384 cycles, abo
 
 The test command is `make ci`. It runs the reference model's unit tests, the sign-off command's lock, design, bench,
 coverage and mutants checks, the flow through global placement with its placement gate, the floorplan check and its
-failure demonstration, and `signoff run --early` on the placed database. On 5 threads with an empty HOME it took 18.0 minutes at commit 602460f and 15.7 at 2e4e9a4.
+failure demonstration, and `signoff run --early` on the placed database. With an empty HOME it took 14.8 minutes on 8 threads at commit f08ee9e, and 18.0 minutes on 5 threads at 602460f.
 
 | Target | What it does |
 | --- | --- |
@@ -78,7 +78,7 @@ failure demonstration, and `signoff run --early` on the placed database. On 5 th
 | `make check-floorplan`, `make test-check-floorplan` | the floorplan and scan check, and its failure on a bad floorplan |
 | `make early` | `signoff run --early` on the global placement |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global route with the congestion check, detailed route, fill and the final report |
-| `make eco`, `make gds` | the ECOs on the filled database, under `build/flow/results/asap7/snowstorm_che/eco`: names (`flow/eco_names.tcl`), then timing (`flow/eco_timing.tcl`: slew, clock slew, setup and hold repair with OpenRCX parasitics, then every signal net routed again), then the final report and the GDS |
+| `make eco`, `make gds` | the ECOs on the filled database, under `build/flow/results/asap7/snowstorm_che/eco`: names (`flow/eco_names.tcl`), then timing (`flow/eco_timing.tcl`: slew, clock slew, setup and hold repair with OpenRCX parasitics, then every signal net routed again, with V1 keep-outs around the clock gates' V1 shapes), then the final report and the GDS |
 | `make check-congestion`, `make test-check-congestion` | overflow and track use over the combining network, and its failure on a lowered limit |
 | `make own-checks`, `make test-own-checks` | scan shift simulation, four-state run, SLVT share and the floorplan check on the final database, and their failures on faulty inputs |
 | `make signoff` | the flow to GDS with the ECOs, the hand-off views and their check, the full `signoff` run with `--record`, the congestion check, and the own checks and their failure tests; about 2 hours 20 minutes on 8 threads from a clean checkout (runs signoff_3 and signoff_5) |
