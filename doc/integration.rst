@@ -69,14 +69,15 @@ Clock
 
 ``core_clk`` is the only clock. It runs at 1,105.92 MHz in the functional mode and at 100 MHz for scan shift, on the
 same pin. Inside the block it runs as a trunk from the west pin to the middle of the core and fans out from there.
-The banks' clock pins are tapped about 50 ps ahead of their registers to give the banks their input hold.
+The banks' clock pins are tapped ahead of their registers to give the banks their input hold: 60.8 to 79.8 ps
+ahead at the tree step of runs signoff_5 and signoff_7, where 50 ps was planned.
 
 =================================================  =======================  =====================
 Item                                               Value                    Run
 =================================================  =======================  =====================
 pin                                                ``core_clk``, west, M4
-mean clock arrival at the registers, SS            375.6 ps                 signoff_6
-mean clock arrival at the registers, FF            252.3 ps                 signoff_6
+mean clock arrival at the registers, SS            375.6 ps                 signoff_6, 7
+mean clock arrival at the registers, FF            252.3 ps                 signoff_6, 7
 =================================================  =======================  =====================
 
 The port budgets assume that the registers at the SoC end of each port path are clocked at the same time as the
@@ -107,7 +108,7 @@ location after placement, and each one starts and ends at the west edge.
 Item                           Value                                                         Run
 =============================  ============================================================  ==========
 chains                         8
-chain length                   1,416 or 1,417 flops                                          signoff_6
+chain length                   1,416 or 1,417 flops                                          signoff_7
 shift rate                     100 MHz on ``core_clk``
 ``scan_en`` high               selects shift, opens every clock gate and disables the banks
 stage                          ``SDFH`` flops, whose only output is inverted
@@ -146,7 +147,7 @@ the SoC's own grid up to the feed points comes on top of it.
 The specification assumes 2.5 mW for each SRAM macro. Sign-off's analysis runs at the typical corner with the
 activity of the testbench's sustained workload, where each SRAM draws 3.12 mW from its Liberty model.
 That is above 2.5 mW, so no higher figure was forced on the macros. The resulting drop is 1.70% (11.9 mV) on VDD
-and 2.11% (14.8 mV) on VSS, with 54.2 mW for the whole block (run signoff_6). These figures rest on the
+and 2.11% (14.8 mV) on VSS, with 54.2 mW for the whole block (runs signoff_6 and signoff_7). These figures rest on the
 kit's typical-only view of ``fakeram_256x64`` and are estimates. Each of the four copies draws this power from the
 SoC's grid.
 

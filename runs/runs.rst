@@ -174,3 +174,12 @@ of routing tiles over capacity before the clock tree, and the global router's ov
      - as signoff_6
      - DRC pass
      - 30 checks passed, none open
+   * - :doc:`signoff_7`
+     - 84,255 (sign-off's count)
+     - one ``make signoff`` from a clean clone of commit d0722da: SIGNOFF PASS
+     - +4.28 at SS, sign-off
+     - 0
+     - +4.85 at FF, sign-off
+     - 0 (global route); at most 24.1% (M2) over the combining network
+     - 0 router, DRC pass
+     - 91,641 cells placed, 487,010 um of wire, SLVT 15.13%

@@ -7,15 +7,15 @@ the bundle, folds the derotation into an 8 × 8 Wiener table and combines the sl
 cycle. It is one flat ASAP7 hard macro, `snowstorm_che`, with one clock (`core_clk`, 1,105.92 MHz), AXI4-Stream
 ports and eight 256 × 64 SRAM macros, implemented with OpenROAD-flow-scripts.
 
-![Routed layout after the timing ECO, run signoff_6](doc/img/layout_routed.png)
+![Routed layout after the timing ECO, run signoff_7](doc/img/layout_routed.png)
 
-Status: `signoff run --release` gave **SIGNOFF PASS** on the layout of run signoff_6 with its views committed
-(release run release_6, commit d969ba1). That layout was not made by one
-`make signoff` from a clean clone: run signoff_5 (a clean clone of commit 4e94d66) built everything up to the timing
-ECO, and signoff_6 reran the ECO and all after it at commit 145c91f in the same checkout. A clean `make signoff` of
-the release commit has not been run, so the criterion of a clean run with SIGNOFF PASS is still open.
+Status: **signed off.** One `make signoff` from a clean clone of commit d0722da (the release commit d969ba1 with
+README changes only), beside the specification's locked limits, gave **SIGNOFF PASS** with every own check and
+failure test passing (run signoff_7, 133 minutes on 8 threads, `runs/signoff_7.rst`). `signoff run --release` gave
+SIGNOFF PASS on the layout of run signoff_6 at the release commit (release run release_6). signoff_7's figures and
+check results are the same as signoff_6's, item by item, so the flow repeats exactly at a fixed thread count.
 
-`runs/signoff.csv` is signoff_6's record.
+`runs/signoff.csv` is signoff_7's record (byte for byte signoff_6's).
 
 ## Release
 
@@ -25,34 +25,33 @@ Release 1.0 is commit d969ba1 (views from signoff_6 committed, no pending row). 
 
 ## Targets and results
 
-Rows name their run: signoff_6 (`runs/signoff_6.rst`: the ECO and everything after it at commit 145c91f, on the
-database that signoff_5 built from a clean clone of commit 4e94d66), and place_3 (the frozen RTL, commit c544079).
-Earlier runs are in `runs/runs.rst`.
+Rows name their run: signoff_7 (`runs/signoff_7.rst`: one `make signoff` from a clean clone of commit d0722da),
+and place_3 (the frozen RTL, commit c544079). Earlier runs are in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| core_clk, setup at SS with OCV and 27 ps uncertainty | 904.22 ps, WNS ≥ 0 | +4.28 ps; TT +138.8 ps, FF +197.7 ps | signoff_6 |
-| hold at SS, TT and FF, 8 ps uncertainty | WNS ≥ 0 | SS +27.6 ps, TT +15.7 ps, FF +4.85 ps, both modes | signoff_6 |
-| scan shift mode | 100 MHz, eight chains | setup +6,534.6 ps at SS; 8 chains of 1,416 or 1,417 flops, shift simulation passes on the final netlist | signoff_6 |
-| clock tree | banks' clocks about 50 ps ahead of their registers | latency 375.6 ps at SS (622.7 in signoff_1), 252.3 ps at FF; skew 48.8 ps, port skew 14.9 ps; clock slew 35.0 ps at TT (limit 60); banks 60.8 to 79.8 ps ahead at the tree step (signoff_5) | signoff_6 |
-| data slew | Liberty's 0.32 ns | passes at SS, TT and FF; worst 0.2866 ns at SS | signoff_6 |
-| I/O budgets (in 360 ps, out 400 ps, reset 450 ps) | from the mean clock arrival | sdc, constrained and exceptions pass | signoff_6 |
-| outline | 4:1, 46% starting utilization | core 386.64 × 96.66 µm, die 395.28 × 98.82 µm (39,062 µm²), 45.96% at the floorplan | place_3, signoff_6 |
-| placed cells | about 50,000 planned (limit 100,000) | 84,255 after synthesis (sign-off's count); 91,641 placed after the ECO | signoff_6 |
-| drain of an 8-slot bundle | ≤ 8,192 cycles | 8,191 | signoff_6 bench |
-| first estimate after the closing beat | ≤ 200 cycles | 126 worst over all runs | signoff_6 bench |
-| bit-exact against the model | every beat | bench and gatesim pass | signoff_6 |
-| coverage | 90% lines and branches | 99.13% lines, 98.44% branches | signoff_6 |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | signoff_6 |
-| routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, routing check passes, 0 router violations, 487,010 µm | signoff_6 |
-| DRC and LVS | clean | both pass (the deck runs on a sample of windows) | signoff_6 |
-| congestion over the combining network | zero overflow, ≤ 85% per layer | overflow 0, at most 24.1% (M2) at global route | signoff_5 |
-| static IR drop | 3% per rail, 2.5 mW per SRAM | 1.70% on VDD (11.9 mV), 2.11% on VSS (14.8 mV); SRAMs 3.12 mW each from Liberty at the workload | signoff_6 |
-| power | none set | 54.20 mW at TT on the workload, 12.29 mW of it in the clock | signoff_6 |
-| SLVT share | ≤ 32% of cells | 15.13% of 91,641 cells | signoff_6 |
-| RTL against the final netlist | proved or simulated equal | rtl and equiv pass | signoff_6 |
-| four-state run | no control output unknown after reset | passes on the RTL and on the final netlist (3,245 cycles) | signoff_6 |
-| hand-off views | LEF and Liberty at SS and FF as the SoC reads them | view check passes | signoff_6 |
+| core_clk, setup at SS with OCV and 27 ps uncertainty | 904.22 ps, WNS ≥ 0 | +4.28 ps; TT +138.8 ps, FF +197.7 ps | signoff_7 |
+| hold at SS, TT and FF, 8 ps uncertainty | WNS ≥ 0 | SS +27.6 ps, TT +15.7 ps, FF +4.85 ps, both modes | signoff_7 |
+| scan shift mode | 100 MHz, eight chains | setup +6,534.6 ps at SS; 8 chains of 1,416 or 1,417 flops, shift simulation passes on the final netlist | signoff_7 |
+| clock tree | banks' clocks about 50 ps ahead of their registers | latency 375.6 ps at SS (622.7 in signoff_1), 252.3 ps at FF; skew 48.8 ps, port skew 14.9 ps; clock slew 35.0 ps at TT (limit 60); banks 60.8 to 79.8 ps ahead at the tree step | signoff_7 |
+| data slew | Liberty's 0.32 ns | passes at SS, TT and FF; worst 0.2866 ns at SS | signoff_7 |
+| I/O budgets (in 360 ps, out 400 ps, reset 450 ps) | from the mean clock arrival | sdc, constrained and exceptions pass | signoff_7 |
+| outline | 4:1, 46% starting utilization | core 386.64 × 96.66 µm, die 395.28 × 98.82 µm (39,062 µm²), 45.96% at the floorplan | place_3, signoff_7 |
+| placed cells | about 50,000 planned (limit 100,000) | 84,255 after synthesis (sign-off's count); 91,641 placed after the ECO | signoff_7 |
+| drain of an 8-slot bundle | ≤ 8,192 cycles | 8,191 | signoff_7 bench |
+| first estimate after the closing beat | ≤ 200 cycles | 126 worst over all runs | signoff_7 bench |
+| bit-exact against the model | every beat | bench and gatesim pass | signoff_7 |
+| coverage | 90% lines and branches | 99.13% lines, 98.44% branches | signoff_7 |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | signoff_7 |
+| routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, routing check passes, 0 router violations, 487,010 µm | signoff_7 |
+| DRC and LVS | clean | both pass (the deck runs on a sample of windows) | signoff_7 |
+| congestion over the combining network | zero overflow, ≤ 85% per layer | overflow 0, at most 24.1% (M2) at global route | signoff_7 |
+| static IR drop | 3% per rail, 2.5 mW per SRAM | 1.70% on VDD (11.9 mV), 2.11% on VSS (14.8 mV); SRAMs 3.12 mW each from Liberty at the workload | signoff_7 |
+| power | none set | 54.20 mW at TT on the workload, 12.29 mW of it in the clock | signoff_7 |
+| SLVT share | ≤ 32% of cells | 15.13% of 91,641 cells | signoff_7 |
+| RTL against the final netlist | proved or simulated equal | rtl and equiv pass | signoff_7 |
+| four-state run | no control output unknown after reset | passes on the RTL and on the final netlist (3,245 cycles) | signoff_7 |
+| hand-off views | LEF and Liberty at SS and FF as the SoC reads them | view check passes | signoff_7 |
 
 ## Size
 
@@ -81,7 +80,7 @@ failure demonstration, and `signoff run --early` on the placed database. With an
 | `make eco`, `make gds` | the ECOs on the filled database, under `build/flow/results/asap7/snowstorm_che/eco`: names (`flow/eco_names.tcl`), then timing (`flow/eco_timing.tcl`: slew, clock slew, setup and hold repair with OpenRCX parasitics, then every signal net routed again, with V1 keep-outs around the clock gates' V1 shapes), then the final report and the GDS |
 | `make check-congestion`, `make test-check-congestion` | overflow and track use over the combining network, and its failure on a lowered limit |
 | `make own-checks`, `make test-own-checks` | scan shift simulation, four-state run, SLVT share and the floorplan check on the final database, and their failures on faulty inputs |
-| `make signoff` | the flow to GDS with the ECOs, the hand-off views and their check, the full `signoff` run with `--record`, the congestion check, and the own checks and their failure tests; about 2 hours 20 minutes on 8 threads from a clean checkout (runs signoff_3 and signoff_5) |
+| `make signoff` | the flow to GDS with the ECOs, the hand-off views and their check, the full `signoff` run with `--record`, the congestion check, and the own checks and their failure tests; 133 minutes on 8 threads from a clean checkout (run signoff_7) |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty at SS and FF (one session per corner), netlist, SPEF and SDC (see `doc/integration.rst`), then `make check-views` and `make test-check-views` |
 | `make check-views`, `make test-check-views` | the LEF and Liberty read as the SoC reads them, in a fresh session per corner, and the check's failure on a moved pin and on a view of the wrong corner |
 | `make commit-views` | copies the built LEF and Liberty into `views/`, which sign-off's rebuilt check compares with every build |
@@ -90,7 +89,7 @@ failure demonstration, and `signoff run --early` on the placed database. With an
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with
 OpenROAD and Yosys (read_slang), Verilator, Icarus Verilog, KLayout, Python 3 with pytest, jq, and ImageMagick for
 the pictures. `build/` holds every result and is not committed. `views/` holds the committed LEF and Liberty
-views, generated by `make views` and `make commit-views` from run signoff_6.
+views, generated by `make views` and `make commit-views` from run signoff_6; signoff_7 rebuilt them equal.
 
 The block is one flat level, so there is no hierarchy, no budget split between levels and no flat-timing script.
 
@@ -115,19 +114,18 @@ The block is one flat level, so there is no hierarchy, no budget split between l
 
 ## Open items
 
-Figures are from runs signoff_5 and signoff_6 as named.
+Figures are from run signoff_7 unless named. None of these items is a sign-off check that fails.
 
-- No `make signoff` from a clean clone of the release commit has run. signoff_6 reused signoff_5's database up to the
-  timing ECO; the flow repeats exactly at a fixed thread count (signoff_6's ECO repaired the same 7,333 cells as
-  signoff_5's), but a clean run with SIGNOFF PASS has not been seen.
 - The DRC deck runs on a sample of the die's windows. The only markers found (V1.S.2 in signoff_3 and signoff_5)
   were router access vias 18.4 and 20.6 nm from an ICGx8DC clock pin's own V1, where the deck asks 23 nm and the
   technology LEF 18 nm. The timing ECO now keeps V1 23 nm clear of every clock gate's V1 shapes while it routes; the
   flow's first detailed route (before the ECO) does not, and its wiring is replaced by the ECO's.
-- The timing ECO still routes every signal net again after its repair. Routing only the changed nets crashed in run
-  eco_1 (a connectivity break, then a segmentation fault) and was not tried again. Its own extraction read setup
-  and hold within 0.02 ps of sign-off in signoff_5 and signoff_6. Its hold margin of 20 ps inserted 1,994 hold
-  buffers in signoff_6.
+- The timing ECO still routes every signal net again after its repair (77,368 nets, 31 minutes, 34 GB at the
+  peak). Routing only the changed nets crashed in run eco_1 (a connectivity break, then a segmentation fault) and
+  was not tried again. The repair changes 14,620 of those nets, and the flow's first detailed route has no V1
+  keep-outs at the clock gates, so kept wires would also keep that route's access vias beside them. The ECO's own
+  extraction read setup within 0.01 ps of sign-off and hold at FF 0.73 ps above it (+5.58 against +4.85 ps). Its
+  hold margin of 20 ps inserted 1,994 hold buffers.
 - The bank taps lead their interface registers by 60.8 to 79.8 ps at the tree step, against the 50 ps planned.
   Each tap's feed buffer stands beside the tree buffer that it taps, at the centre of the die, and drives up to
   176 µm of wire to its bank. The tap inputs read up to 348 ps of slew at SS before the ECO and 161.5 ps after it,
