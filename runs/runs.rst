@@ -183,3 +183,12 @@ of routing tiles over capacity before the clock tree, and the global router's ov
      - 0 (global route); at most 24.1% (M2) over the combining network
      - 0 router, DRC pass
      - 91,641 cells placed, 487,010 um of wire, SLVT 15.13%
+   * - :doc:`eco_7`
+     - (signoff_7's databases)
+     - trials of a detailed route of only the ECO's changed nets; the flow is unchanged
+     - not timed
+     - not timed
+     - not timed
+     - not rerouted globally (trials 1, 2); global route of the ECO (trial 3)
+     - 21 router violations (kept wires), 0 (non-default rule nets routed too), 2,105,432 and a crash (first route's wires kept)
+     - 14,615 to 14,626 nets routed, 77,386 to 77,397 wires kept

@@ -66,7 +66,8 @@ two taps would save about 8,000 cells but double the drain to 16,384 cycles, abo
 
 The test command is `make ci`. It runs the reference model's unit tests, the sign-off command's lock, design, bench,
 coverage and mutants checks, the flow through global placement with its placement gate, the floorplan check and its
-failure demonstration, and `signoff run --early` on the placed database. With an empty HOME it took 14.8 minutes on 8 threads at commit f08ee9e, and 18.0 minutes on 5 threads at 602460f.
+failure demonstration, and `signoff run --early` on the placed database. With an empty HOME it took 16.5 minutes on 8 threads at commit a440ca2 (14.8 at f08ee9e), and 18.0 minutes on 5
+threads at 602460f.
 
 | Target | What it does |
 | --- | --- |
@@ -106,7 +107,7 @@ The block is one flat level, so there is no hierarchy, no budget split between l
 | `model/` | the bit-exact Python reference model, its unit tests and the vector generator |
 | `tests/cases/` | generated bench vectors and the floorplan check's bad input |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | ORFS settings and Tcl hooks: outline, scan, floorplan, pins, power grid, checks |
+| `flow/` | ORFS settings and Tcl hooks: outline, scan, floorplan, pins, power grid, checks; `flow/trials/` holds trial scripts that the flow does not run (run eco_7) |
 | `scripts/` | the project's own checks: floorplan, congestion, scan shift, four-state run, SLVT share, views |
 | `views/` | the block's LEF and Liberty at SS and FF (generated, see `make commit-views`) |
 | `signoff/` | the sign-off configuration and the specification's locked limits |
@@ -121,11 +122,14 @@ Figures are from run signoff_7 unless named. None of these items is a sign-off c
   technology LEF 18 nm. The timing ECO now keeps V1 23 nm clear of every clock gate's V1 shapes while it routes; the
   flow's first detailed route (before the ECO) does not, and its wiring is replaced by the ECO's.
 - The timing ECO still routes every signal net again after its repair (77,368 nets, 31 minutes, 34 GB at the
-  peak). Routing only the changed nets crashed in run eco_1 (a connectivity break, then a segmentation fault) and
-  was not tried again. The repair changes 14,620 of those nets, and the flow's first detailed route has no V1
-  keep-outs at the clock gates, so kept wires would also keep that route's access vias beside them. The ECO's own
-  extraction read setup within 0.01 ps of sign-off and hold at FF 0.73 ps above it (+5.58 against +4.85 ps). Its
-  hold margin of 20 ps inserted 1,994 hold buffers.
+  peak), although the repair changes only 14,620 of them. Routing only the changed nets crashed in run eco_1 (a
+  connectivity break, then a segmentation fault). Run eco_7 tried again (`runs/eco_7.rst`, `flow/trials/`). With
+  the guides of the kept nets removed, and the six kept clock nets with a non-default rule routed as well, the
+  router routed only the changed nets to 0 violations, over kept wires that it had made itself. The same route
+  inside the ECO, keeping the first route's wires, failed as eco_1 did (2.1 million violations, then a crash); the
+  cause is not yet known. The first route also has no V1 keep-outs at the clock gates, so kept wires would keep
+  its access vias beside them. The ECO's own extraction read setup within 0.01 ps of sign-off, and hold at FF
+  0.73 ps above it (+5.58 against +4.85 ps). Its hold margin of 20 ps inserted 1,994 hold buffers.
 - The bank taps lead their interface registers by 60.8 to 79.8 ps at the tree step, against the 50 ps planned.
   Each tap's feed buffer stands beside the tree buffer that it taps, at the centre of the die, and drives up to
   176 µm of wire to its bank. The tap inputs read up to 348 ps of slew at SS before the ECO and 161.5 ps after it,
