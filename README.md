@@ -16,6 +16,8 @@ SIGNOFF PASS on the layout of run signoff_6 at the release commit (release run r
 check results are the same as signoff_6's, item by item, so the flow repeats exactly at a fixed thread count.
 
 `runs/signoff.csv` is signoff_7's record (byte for byte signoff_6's).
+Commits after d0722da change only the run records, the documents and the trial scripts in `flow/trials/`,
+which the flow does not run.
 
 ## Release
 
