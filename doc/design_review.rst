@@ -121,3 +121,70 @@ The review recomputed these budgets and found no fault in them: the outline and 
 north), the port paths, SRAM setup on reads and writes, the long wires to the centre, the multiplier and
 adder-tree stages, the idle latency of 83 cycles and the early SRAM clock tap for hold. IR drop and congestion
 need a power grid and a placement, so they are judged on the implementation runs.
+
+Review of the bank clock gate
+=============================
+
+The bank clock gate (Snowstorm-CHE specification, section Clocks, modes and test, paragraph Bank clock) changes the
+clock architecture after the RTL freeze, so the changed plan was reviewed before its RTL, from the requirements and
+the changed plan alone. The review worked the bank's cycles through reset, scan shift with the gate's test enable,
+back-to-back bundles and a write and a read of one bank in adjacent cycles, and recomputed the gate's enable budget
+(717 ps against the plan's "about 720"). It found the five faults below, each fixed in the plan before the RTL
+change, and passed every other case it worked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 13
+     - A read registered in cycle n, then an idle cycle. The plan named the capture gate's enable ``read_q``
+       without defining it. Read as the request-stage flag, it opens the capture gate at the read's own edge
+       n+1, when the macro still drives the previous access's data, and closes it at n+2, so the read data is
+       lost. The channel's count of 276 flops left no flop for a delayed flag.
+     - high (in the text)
+     - ``read_q`` is defined as a flop set at the read's edge and high in the cycle after the request, so the
+       capture is one period after the macro's edge, as the 709 ps budget assumes; the channel holds 278 flops.
+       The RTL already had this flop.
+     - every bench test, bit-exact against the model on the gated RTL (run gate_1)
+   * - 14
+     - The 50 ps lead that covers the macro's input hold is stated at no corner and without on-chip variation,
+       and the gate adds some 70 ps at SS to the macro's unshared branch, which costs about 5% of it in hold at
+       FF.
+     - medium
+     - The lead is measured at the macro pin, after the gate, and reported for every bank at the tree step;
+       the macro's input hold is timed at FF with the derates in every sign-off run.
+     - sign-off's hold check at FF and the tree step's lead per bank (see the run table)
+   * - 15
+     - A read in cycle n, a write in n+1, then idle: ``rd_out`` holds the write's old word, not the last read,
+       and after a scan shift the model drives it unknown until the next read. The table said it holds the
+       last read.
+     - low
+     - The idle and scan rows say what ``rd_out`` holds.
+     - bench test=workload and test=random (reads after writes of the same bank), run gate_1
+   * - 16
+     - The Reset section did not list the banks' request valid among what reset clears, and said datapath
+       registers are not reset. Left unreset, a request registered from the running logic at the reset's last
+       edge would give the macro an edge in the first cycle after reset.
+     - low
+     - Reset clears each bank's request valid and read flag, and the section says so.
+     - bench test=reset and the four-state run on the RTL and the final netlist
+   * - 17
+     - The interface specification repeated the plan's cycle table of the bank clock, which cannot be seen at
+       the ports.
+     - low
+     - The interface specification keeps two sentences (what the bank sees in an idle cycle and after reset) and
+       points to the plan's table.
+     - none: a change of wording
+
+The review also raised points that the plan left open, not faults. The gate cell drives the macro's clock pin: the
+flow swaps every gate for ``ICGx8DC_ASAP7_75t_L``, so the pin's slew is that of a strong cell over a short wire,
+and sign-off's clock slew check covers it. The capture flops' hold against the next access rests on the macro's
+typical-only model and is timed by sign-off at FF. The eight macros are clocked at the shift rate during scan
+shift, since the gate's test enable is ``scan_en``, like every other gate of the block; gating with the chip enable
+and the test enable tied low would stop them, and is not done, so that every gate follows the one rule. That shift
+power belongs in the SoC's test power budget.

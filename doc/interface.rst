@@ -316,6 +316,11 @@ is open or waiting.
 There is one clock domain, so this reset covers the whole block. A scan shift leaves every flop undefined, so the
 SoC applies a reset after shift before functional traffic.
 
+Inside the block, each SRAM bank's clock is gated by the bank's registered request: in an idle cycle, in the first
+cycle after reset and in every cycle until the bank's first request, the bank sees no clock edge (the
+Snowstorm-CHE specification, section Clocks, modes and test, gives every case). Nothing that the block sends
+depends on bank contents from before a reset or a scan.
+
 Registers
 =========
 

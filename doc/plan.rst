@@ -454,9 +454,10 @@ no port accepts a transfer while the logic behind it is in reset. A beat accepte
 discarded, and outputs that were produced before the reset are not resumed after it. The cycle counts are in the
 Snowstorm-CHE interface specification, section Reset.
 
-Reset clears the open bundle, the ring pointer and held flags, the bundle record, the egress FIFO and the report
-state, and loads the configuration with L = 8, T = 0 and the identity table. Datapath registers and bank contents
-are not reset, because nothing reads them before they are written.
+Reset clears the open bundle, the ring pointer and held flags, the bundle record, the egress FIFO, the report
+state and each bank's request valid and read flag, so that the banks' clocks stop until their first request. It
+loads the configuration with L = 8, T = 0 and the identity table. The other datapath registers and the bank
+contents are not reset, because nothing reads them before they are written.
 
 Clocks, modes and test
 ======================
@@ -490,7 +491,10 @@ reset pin to first stage          427 ps       904.22 − 450 − 27
 last flop to output port          477 ps       904.22 − 400 − 27
 interface flop to SRAM input      777 ps       904.22 − 50 early tap − 50 macro setup − 27
 SRAM output to capture flop       709 ps       904.22 + 50 early tap − 218 macro read delay − 27
-SRAM input hold at FF             +18 ps       50 early tap + 26 flop clock-to-output − 50 hold − 8
+SRAM input hold at FF             +18 ps       50 early tap + 26 flop clock-to-output − 50 hold − 8, before
+                                               on-chip variation of the two unshared branches (timed at FF in
+                                               every sign-off run)
+request flop to bank gate enable  about 720 ps 904.22 − 50 early tap − 70 gate delay (SS) − 40 gate setup − 27
 ================================  ===========  =============================================================
 
 Every port has its flop next to the pin, so the port paths are short. The SRAM figures rest on the kit's
@@ -501,7 +505,41 @@ are stitched after global placement. ``SDFH`` has only an inverted output, so th
 tied low in the RTL until the flow stitches it, through an AND gate with ``scan_en`` that holds it low in the
 functional mode. Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``che_clock_gate``
 with the test enable on ``scan_en``. The gated groups are the weight flops, the Wiener table and its staging copy,
-the correlator datapath and the combiner datapath.
+the correlator datapath, the combiner datapath, the read capture flops of each bank, and each bank's macro.
+
+Bank clock. Each ``che_bank_ram`` gates its macro's clock pin with its registered request (``valid_q``), the same
+flop that drives the chip enable. The gate's latch takes ``valid_q`` while the clock is low, so the macro's clock
+pin rises only at the edge that ends a cycle with a registered request, which is the edge at which the macro
+samples the address, write enable and data. The macro's Liberty model charges the same internal energy on both
+edges of its clock pin in every cycle, whatever the chip enable, and the workload holds the chip enable high in
+about 21% of the cycles, so the gate takes some 80% of the banks' clock energy out of that model's figure (an
+estimate: the model has one typical view, and a macro that charged an idle cycle less would show a smaller
+saving).
+
+============================================  ====================================================================
+Cycle                                         What the bank's macro sees
+============================================  ====================================================================
+idle (no registered request)                  no clock edge; chip enable low; ``rd_out`` holds the output of the
+                                              bank's last enabled edge, a read's data or a write's old word
+read or write (``valid_q`` high)              one rising edge at the end of the cycle, with chip enable high
+first cycle after reset, and every cycle      no clock edge: ``valid_q`` is reset while ``rst`` is high and stays
+until the bank's first request                low until a request reaches the bank
+before the first reset after power-up         ``valid_q`` and the gate's latch are unknown, so edges may pass, with
+                                              the chip enable unknown; the bank's contents are undefined until
+                                              written, as without the gate
+scan shift (``scan_en`` high)                 the test enable opens the gate, so the clock pin toggles every
+                                              cycle at the shift rate, and the chip enable is held low; the
+                                              behavioural model then drives ``rd_out`` unknown until the bank's
+                                              next read
+============================================  ====================================================================
+
+A write in one cycle and a read of the same bank in the next are two registered requests, so the macro sees two
+consecutive edges, each with its own address and write enable, as it did with a free-running clock. The read flag
+``read_q`` is a flop set at the read's edge from ``valid_q`` with the write enable low, and reset with it, so it is
+high in the cycle after the read's registered request. It enables the capture gate, whose flops take ``rd_out``
+at the next edge, one period after the macro's edge, and nothing reads ``rd_out`` in any other cycle. The gate
+cell is swapped by the flow for the clock gate cell of the tree (``ICGx8DC_ASAP7_75t_L``), which drives the
+macro's clock pin over a short wire.
 
 Floorplan
 =========
@@ -536,8 +574,9 @@ The banks stand in one row at mid-height, in two groups of four flush with the w
 pins are on one vertical M4 edge (the west edge in R0), so the banks keep R0 or MY and are never rotated. Within a
 group two pairs face each other across a pin channel at least 15 µm wide, and the middle two banks stand back to
 back, abutted, with a placement blockage between them. Row segments under 14 µm get no well taps, which sets the
-lower limit of the channel. A channel holds the request and read-capture flops of its two banks (276 flops, about
-100 µm² of ``SDFHx1``) in 630 µm², which leaves room for buffers.
+lower limit of the channel. A channel holds the request and read-capture flops of its two banks (278 flops: per bank the
+request valid, write enable, 8 address and 64 data bits, the read flag and 64 capture bits; about 100 µm² of
+``SDFHx1``) in 630 µm², which leaves room for buffers.
 
 The macros block M1 to M4 only, so M5 to M7 cross over them. Each group sends about 360 wires to the centre
 (256 read-data bits, 64 write-data bits and the address and control of four banks). Across the group's inner edge
@@ -579,6 +618,9 @@ Clock
 The clock enters at the west edge and runs as a trunk to the centre, from where the tree fans out. The SRAMs need
 50 ps of hold on every input. Rather than fix hold with about five buffers on each of the 592 macro inputs, the
 SRAM clock pins are tapped about 50 ps ahead of their interface flops. The read side gains the same 50 ps.
+Each bank's tap drives the clock input of the bank's clock gate, which stands by the macro's clock pin, so the
+lead is measured at the macro pin, after the gate. The tap and its feed buffer stand at the bank, and the tap is
+taken from the point of the register tree whose arrival leaves room for the feed, the tap and the gate.
 
 Vt mix and congestion
 ---------------------
