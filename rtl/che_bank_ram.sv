@@ -1,4 +1,4 @@
-// One slot bank: registered request, SRAM macro and read capture register
+// One slot bank: registered request, SRAM macro behind its own clock gate, and read capture register
 
 module che_bank_ram (
   input  logic        clk,
@@ -19,6 +19,7 @@ module che_bank_ram (
   logic        ram_enable;
   logic [63:0] ram_rdata;
   logic        capture_clk;
+  logic        ram_clk;
 
   // Request registers at the bank end of the wires
   always_ff @(posedge clk) begin
@@ -40,12 +41,23 @@ module che_bank_ram (
   // Chip enable is held low during scan shift
   assign ram_enable = valid_q & ~scan_en;
 
+  // Bank clock
+  // The macro's clock pin toggles only in a cycle that reads or writes it: the edge that ends a cycle with a
+  // registered request, which is the edge at which the macro samples it. The test enable opens the gate
+  // during scan shift, when the chip enable is held low.
+  che_clock_gate ram_gate (
+    .clk         (clk),
+    .enable      (valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (ram_clk)
+  );
+
   fakeram_256x64 ram (
     .rd_out  (ram_rdata),
     .addr_in (addr_q),
     .we_in   (write_q),
     .wd_in   (wdata_q),
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ram_enable)
   );
 
