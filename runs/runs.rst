@@ -192,3 +192,12 @@ of routing tiles over capacity before the clock tree, and the global router's ov
      - not rerouted globally (trials 1, 2); global route of the ECO (trial 3)
      - 21 router violations (kept wires), 0 (non-default rule nets routed too), 2,105,432 and a crash (first route's wires kept)
      - 14,615 to 14,626 nets routed, 77,386 to 77,397 wires kept
+   * - :doc:`gate_1`
+     - (RTL only)
+     - bench, coverage and mutants on the RTL with the bank clock gate: all pass
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 99.13% lines, 98.44% branches, mutants 29 of 30 and 19 of 20
