@@ -104,10 +104,12 @@ include flow/views.mk
 
 .PHONY: signoff
 
-# The views come first, since sign-off compares them with the committed ones.
+# The views are built first, since sign-off compares them with the committed ones, and checked after it, since
+# their check compares the hand-off SDC's timing with sign-off's reports.
 signoff: gds
 	@status=0; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views-build || status=1; \
 	signoff run signoff/snowstorm_che.toml -j $(NUM_CORES) --record || status=1; \
-	$(MAKE) --no-print-directory -k check-congestion own-checks test-own-checks || status=1; \
+	$(MAKE) --no-print-directory -k check-views test-check-views check-congestion own-checks test-own-checks \
+	  || status=1; \
 	exit $$status

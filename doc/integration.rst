@@ -166,14 +166,30 @@ View                            How it is built
 ``snowstorm_che.lef``           ``write_abstract_lef -bloat_occupied_layers`` on the final database, with
                                 obstructions over the whole die
 ``snowstorm_che.v``             the final netlist, without physical-only cells and without supply ports
-``snowstorm_che.spef``          parasitics extracted by OpenRCX from the final database
+``snowstorm_che.spef``          parasitics extracted by OpenRCX from the final database; the kit has one OpenRCX
+                                rule set, so this one SPEF serves the SS and the FF corner alike
 ``snowstorm_che_ss.lib``        timing model at SS, 0.63 V, 100 °C, written in a session with only the SS
                                 libraries loaded
 ``snowstorm_che_ff.lib``        timing model at FF, 0.77 V, 0 °C, written in a session with only the FF
                                 libraries loaded
-``snowstorm_che.func.sdc``      the functional mode's constraints
-``snowstorm_che.shift.sdc``     the scan shift mode's constraints
+``snowstorm_che_func_ss.sdc``   the functional mode's constraints for timing at SS, plain SDC written by
+                                ``write_sdc`` in a session with the final database, the SPEF and only the SS
+                                libraries loaded
+``snowstorm_che_func_ff.sdc``   the same at FF
+``snowstorm_che_shift_ss.sdc``  the scan shift mode's constraints at SS
+``snowstorm_che_shift_ff.sdc``  the same at FF
 ==============================  ==================================================================================
+
+The four SDC files are the constraints that sign-off timed, resolved to plain SDC in the same kind of session that
+sign-off uses (one per mode and corner): clock, propagated clock, uncertainty, derates, the ``scan_en`` case
+analysis, the port driver and load, and the port delays against ``core_clk``. They source nothing and set no Tcl
+variable, and the implementation flow's own commands (the multicycle paths from ``scan_en`` and a fanout limit that
+it splits nets by) are not in them. Each port delay counts from the mean clock arrival at the registers, written
+as ``-reference_pin`` on the clock pin of the register whose arrival lies nearest that mean. The timer takes that
+pin's own arrival at whatever corner it times, so the file follows the corner's clock tree. The register nearest
+the mean is chosen per corner, though, and can differ between SS and FF, so there is one file per corner: read the
+SS file in the SS session and the FF file in the FF session. The times are in picoseconds and the capacitances in
+femtofarads, the units of the kit's Liberty files, which these files do not set themselves.
 
 The timing models come from the functional constraints with ``scan_en`` held low, a propagated clock, no source
 latency and no driving cell on the ports. The SoC gives its own drivers, and a driving cell on the clock port
@@ -194,8 +210,14 @@ against the die, every pin's edge and layer, the supply pins against the feed po
 LEF and Liberty agree on pins and directions. It then times one instance against the budgets above from the mean
 clock arrival that the view states (``scan_en`` and ``scan_out`` aside, which have no arc in the functional views), and checks that the FF view's clock-to-output stays below 85% of the SS view's
 on every output, and that each view's nominal voltage and temperature are those of the kit's cells at its corner.
-``make test-check-views`` shows that the check fails on a LEF with one pin moved to the wrong edge and on the SS
-Liberty given as the FF one.
+It also reads each hand-off SDC file in a fresh OpenSTA session for its mode and corner, with the sign-off
+installation hidden behind an empty private mount, the final netlist, the SPEF and the kit's Liberty of that corner
+(the banks' included), and compares the worst setup and hold slack with sign-off's figures for that mode and
+corner, within 1 ps. Before the session it refuses any file that is not plain SDC (a ``source``, a Tcl variable or
+control word, a command outside the hand-off set) or whose clock period differs from the specification's.
+``make test-check-views`` shows that the check fails on a LEF with one pin moved to the wrong edge, on the SS
+Liberty given as the FF one, on an SDC file that sources the sign-off helper, and on one whose clock period is
+1,000 ps.
 
 What the SoC checks
 ===================

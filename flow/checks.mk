@@ -83,3 +83,9 @@ eco-timing:
 
 view-corner:
 	$(OPENROAD_CMD) -no_splash $(FLOW_DIR)/views.tcl
+
+# One mode at one corner of the hand-off SDC (see flow/views.mk)
+.PHONY: handoff-sdc
+
+handoff-sdc:
+	$(OPENROAD_CMD) -no_splash $(FLOW_DIR)/handoff_sdc.tcl

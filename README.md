@@ -83,9 +83,10 @@ and 18.0 minutes on 5 threads at 602460f.
 | `make eco`, `make gds` | the ECOs on the filled database, under `build/flow/results/asap7/snowstorm_che/eco`: names (`flow/eco_names.tcl`), then timing (`flow/eco_timing.tcl`: slew, clock slew, setup and hold repair with OpenRCX parasitics, then every signal net routed again, with V1 keep-outs around the clock gates' V1 shapes), then the final report and the GDS |
 | `make check-congestion`, `make test-check-congestion` | overflow and track use over the combining network, and its failure on a lowered limit |
 | `make own-checks`, `make test-own-checks` | scan shift simulation, four-state run, SLVT share and the floorplan check on the final database, and their failures on faulty inputs |
-| `make signoff` | the flow to GDS with the ECOs, the hand-off views and their check, the full `signoff` run with `--record`, the congestion check, and the own checks and their failure tests; 133 minutes on 8 threads from a clean checkout (run signoff_7) |
-| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty at SS and FF (one session per corner), netlist, SPEF and SDC (see `doc/integration.rst`), then `make check-views` and `make test-check-views` |
-| `make check-views`, `make test-check-views` | the LEF and Liberty read as the SoC reads them, in a fresh session per corner, and the check's failure on a moved pin and on a view of the wrong corner |
+| `make signoff` | the flow to GDS with the ECOs, the hand-off views, the full `signoff` run with `--record`, then the views' check, the congestion check, and the own checks and their failure tests; 133 minutes on 8 threads from a clean checkout (run signoff_7) |
+| `make views` | `make views-build`, then `make check-views` and `make test-check-views`, which compare with sign-off's timing reports of the same build |
+| `make views-build` | the hand-off views in `build/views`: GDS, LEF, Liberty at SS and FF (one session per corner), netlist, SPEF, and plain SDC for each mode and corner (one session each; see `doc/integration.rst`) |
+| `make check-views`, `make test-check-views` | the LEF and Liberty read as the SoC reads them, in a fresh session per corner; each hand-off SDC read in a plain STA session per mode and corner without the sign-off installation, its worst setup and hold slack within 1 ps of sign-off's; and the check's failure on a moved pin, on a view of the wrong corner, on an SDC that sources an outside file and on one with a wrong clock period |
 | `make commit-views` | copies the built LEF and Liberty into `views/`, which sign-off's rebuilt check compares with every build |
 | `make routed-picture` | the routed layout picture `doc/img/layout_routed.png` from the final database |
 
