@@ -619,8 +619,9 @@ The clock enters at the west edge and runs as a trunk to the centre, from where 
 50 ps of hold on every input. Rather than fix hold with about five buffers on each of the 592 macro inputs, the
 SRAM clock pins are tapped about 50 ps ahead of their interface flops. The read side gains the same 50 ps.
 Each bank's tap drives the clock input of the bank's clock gate, which stands by the macro's clock pin, so the
-lead is measured at the macro pin, after the gate. The tap and its feed buffer stand at the bank, and the tap is
-taken from the point of the register tree whose arrival leaves room for the feed, the tap and the gate.
+lead is measured at the macro pin, after the gate. The tap stands at the bank, beside the gate. Its feed buffer
+stands by the driver of the tree net that it is taken from, the net whose arrival leaves room for the feed, the
+tap and the gate, and drives the wire to the bank, so that no tree net carries that wire.
 
 Vt mix and congestion
 ---------------------

@@ -63,10 +63,13 @@ test-check-congestion:
 	echo "test-check-congestion: the check failed on the lowered limit, as it must"
 
 # Timing ECO on the routed database, after the names ECO (see eco_timing.tcl). Margins and the slow-corner
-# clock slew limit are in ps, the slew margin in percent. The hold margin covers the 13 ps that routing took
-# from hold in run signoff_1.
+# clock slew limit are in ps, the slew margin in percent. The hold margin was 20 ps, for the 13 ps that routing
+# took from hold in run signoff_1, before the ECO repaired on the routed wiring's own extraction. That
+# extraction read hold at FF within 0.73 ps of sign-off's in run signoff_7, and a scan link between two flops on
+# one clock net has some 13 ps of hold slack at FF (the SDFHx1's clock-to-QN against its SI hold and the 8 ps
+# uncertainty), so 20 ps padded most links. 10 ps is the tree step's margin.
 export ECO_SETUP_MARGIN ?= 25
-export ECO_HOLD_MARGIN ?= 20
+export ECO_HOLD_MARGIN ?= 10
 export ECO_SLEW_MARGIN ?= 10
 export ECO_CLOCK_SLEW ?= 60
 

@@ -140,12 +140,13 @@ proc clock_pins {registers} {
 }
 
 # Banks
-# Each bank's clock pin is tapped BANK_CLOCK_LEAD ahead of the mean arrival at the registers that drive
-# its inputs, which covers the macro's hold requirement without delay buffers on its inputs. The tap is fed
-# from the lowest net on the path to the nearest free register that leaves room for its delay. The levels
-# of the tree are some 60 um apart here, so the tap has two buffers: one by the bank's pin, and one by the
-# feeding net's driver, so that the register tree carries no long branch. A tap that arrives late moves one
-# net up that path, as long as that makes it earlier.
+# Each bank's macro clock pin is reached BANK_CLOCK_LEAD ahead of the mean arrival at the registers that drive
+# its inputs, which covers the macro's hold requirement without delay buffers on its inputs. The tap drives the
+# bank's clock gate, which stands by the macro's clock pin, and is fed from the lowest net on the path to the
+# nearest free register that leaves room for the feed, the tap and the gate. The levels of the tree are some
+# 60 um apart here, so the feed buffer stands by the feeding net's driver, so that the register tree carries no
+# long branch, and drives the wire to the bank, where the tap stands beside the gate. A tap that arrives late
+# moves one net up that path, as long as that makes it earlier.
 proc nearest_free_register {location} {
   lassign $location x y
   set best ""
@@ -166,10 +167,11 @@ set bank_registers [dict create]
 set bank_entries [dict create]
 set taps [dict create]
 foreach iterm $::bank_clock_pins {
-  set bank [$iterm getInst]
+  set macro_pin [dict get $::bank_macro_pins $iterm]
+  set bank [$macro_pin getInst]
   set inputs {}
   foreach pin [$bank getITerms] {
-    if {[$pin isInputSignal] && $pin ne $iterm && [$pin getNet] ne "NULL"} {
+    if {[$pin isInputSignal] && $pin ne $macro_pin && [$pin getNet] ne "NULL"} {
       lappend inputs [get_pins "[$bank getName]/[[$pin getMTerm] getName]"]
     }
   }
@@ -196,7 +198,7 @@ foreach iterm $::bank_clock_pins {
   set driver [insert_ahead $iterm $tap_master $name]
   set feed [insert_ahead [$driver findITerm A] $feed_master "${name}_feed" [centre [driver_of $source]]]
   dict set taps $iterm [list $feed $path $level inf 0]
-  dict set bank_entries [$feed findITerm A] [list $target [list [list $bank [[$iterm getMTerm] getName]]]]
+  dict set bank_entries [$feed findITerm A] [list $target [list [list $bank [[$macro_pin getMTerm] getName]]]]
   puts [format "Clock tree: bank %s, %d interface registers, target %.1f ps" [$bank getName] [llength $registers] $target]
 }
 
@@ -214,7 +216,8 @@ for {set round 0} {$round < 4} {incr round} {
   set moved 0
   dict for {iterm tap} $taps {
     lassign $tap feed path level previous settled
-    set arrival [arrival [$iterm getInst] [[$iterm getMTerm] getName]]
+    set macro_pin [dict get $::bank_macro_pins $iterm]
+    set arrival [arrival [$macro_pin getInst] [[$macro_pin getMTerm] getName]]
     if {$settled} {
       continue
     }
@@ -283,9 +286,16 @@ puts [format "Clock tree: gated branches from %.1f to %.1f ps off the free regis
 puts [format "Clock tree: register latency at the slow corner, min %.1f mean %.1f max %.1f ps, spread %.1f ps" \
   [lindex $latencies 0] [mean $latencies] [lindex $latencies end] [expr {[lindex $latencies end] - [lindex $latencies 0]}]]
 dict for {iterm registers} $bank_registers {
-  set clock [arrival [$iterm getInst] [[$iterm getMTerm] getName]]
-  puts [format "Clock tree: bank %s clock at %.1f ps, %.1f ps ahead of its interface registers" \
-    [[$iterm getInst] getName] $clock [expr {[measure [clock_pins $registers]] - $clock}]]
+  set macro_pin [dict get $::bank_macro_pins $iterm]
+  set bank [$macro_pin getInst]
+  set clock [arrival $bank [[$macro_pin getMTerm] getName]]
+  set feed [lindex [dict get $taps $iterm] 0]
+  set tap [driver_of [$iterm getNet]]
+  set macro_slew [get_property [get_pins "[$bank getName]/[[$macro_pin getMTerm] getName]"] slew_max]
+  puts [format "Clock tree: bank %s clock at %.1f ps, %.1f ps ahead of its interface registers;\
+    slew %.1f ps at the tap's input, %.1f ps at the macro pin, slow corner; fed from %s" \
+    [$bank getName] $clock [expr {[measure [clock_pins $registers]] - $clock}] \
+    [get_property [get_pins "[$tap getName]/A"] slew_max] $macro_slew [[[$feed findITerm A] getNet] getName]]
 }
 
 # Scan chains again, so that each link stays on one clock net where it can

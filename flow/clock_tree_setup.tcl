@@ -7,23 +7,6 @@ set core [$block getCoreArea]
 set port [$block findBTerm core_clk]
 set clock_net [$port getNet]
 
-# Banks off the tree
-# The tree builder would give the banks a tree of their own, well ahead of their registers. Their clock
-# pins are left open here and tapped from the register tree once it is built.
-set ::bank_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq $clock_net} {
-      $iterm disconnect
-      lappend ::bank_clock_pins $iterm
-    }
-  }
-}
-puts "Clock tree: [llength $::bank_clock_pins] bank clock pins taken off the tree"
-
 # Clock gates split by location
 # A gate with hundreds of registers behind it gets a deep tree of its own, which the tree builder can only
 # balance by delay buffers on every other branch. Each gate is cloned until every copy clocks at most
@@ -123,6 +106,48 @@ foreach gate $gates {
   }
 }
 puts "Clock tree: [llength $gates] clock gates, $clones copies added for at most $::env(CLOCK_GATE_FANOUT) registers each"
+
+# Banks off the tree
+# The tree builder would give the banks a tree of their own, well ahead of their registers. Each bank's clock
+# gate (or the macro's clock pin, where no gate drives it) is left open here and tapped from the register tree
+# once it is built. ::bank_macro_pins gives the macro's clock pin behind each open pin, where the lead is
+# measured.
+set ::bank_clock_pins {}
+set ::bank_macro_pins [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {$net eq $clock_net} {
+      $iterm disconnect
+      lappend ::bank_clock_pins $iterm
+      dict set ::bank_macro_pins $iterm $iterm
+      continue
+    }
+    foreach driver [$net getITerms] {
+      set gate [$driver getInst]
+      if {[$driver isOutputSignal] && [string match ICG* [[$gate getMaster] getName]] &&
+          [[$gate findITerm CLK] getNet] eq $clock_net} {
+        set open [$gate findITerm CLK]
+        $open disconnect
+        lappend ::bank_clock_pins $open
+        dict set ::bank_macro_pins $open $iterm
+      }
+    }
+  }
+}
+set gated_banks 0
+dict for {open macro_pin} $::bank_macro_pins {
+  if {$open ne $macro_pin} {
+    incr gated_banks
+  }
+}
+puts "Clock tree: [llength $::bank_clock_pins] bank clock pins taken off the tree, $gated_banks behind a bank clock gate"
 
 # Trunk
 # It starts at the pin, runs east in the band under the western banks and ends at the middle of the core,

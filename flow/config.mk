@@ -80,8 +80,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SNOWSTORM_SDC = $(SDC_FILE)
 export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
-export CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_L
-export CLOCK_FEED_BUFFER = BUFx4f_ASAP7_75t_L
+# Each bank's feed buffer drives the wire from the tree to the bank, up to 176 um, and its tap drives the bank's
+# clock gate beside it. A BUFx4f feed read up to 348 ps of slew at the tap at SS (run signoff_7).
+export CLOCK_TAP_BUFFER = BUFx4f_ASAP7_75t_L
+export CLOCK_FEED_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export CLOCK_TRUNK_STEP = 100
 
@@ -94,8 +96,8 @@ export CLOCK_GATE_FANOUT = 16
 export CLOCK_GATE_SPAN = 30
 export CLOCK_GATE_MASTER = ICGx8DC_ASAP7_75t_L
 
-# Estimated delay of a bank's tap and of one delay buffer at the slow corner, in ps
-export CLOCK_TAP_DELAY = 45
+# Estimated delay of a bank's feed, tap and clock gate, and of one delay buffer, at the slow corner, in ps
+export CLOCK_TAP_DELAY = 70
 export CLOCK_DELAY_STEP = 20
 
 # The banks need 50 ps of hold on every input, so their clock leads their registers' by that much.

@@ -284,6 +284,10 @@ for {set round 0} {$round < 5} {incr round} {
 
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+# One small delay cell for a link that needs one: the repair took HB4xp67 (0.102 um2, about 30 ps at FF) for
+# every padded scan link in release 1.0, where a link lacks at most a few ps. HB1xp67 is 0.058 um2 and about
+# 10 ps at FF.
+set_dont_use [get_lib_cells {*/HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 repair_timing -hold -hold_margin $hold_margin
 
 # New and resized cells move, nothing else
