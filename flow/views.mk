@@ -3,8 +3,8 @@
 VIEW_RESULTS = build/flow/results/asap7/snowstorm_che/eco
 VIEWS = build/views
 
-# LEF and Liberty of the release are committed here, and sign-off compares them with each new build. Only
-# make commit-views copies the built ones over them.
+# LEF, Liberty and hand-off SDC of the release are committed here, and sign-off compares them with each new
+# build. Only make commit-views copies the built ones over them.
 COMMITTED_VIEWS = views
 
 .PHONY: views views-build commit-views check-views test-check-views
@@ -18,12 +18,13 @@ views: views-build
 # the hand-off SDC (see flow/handoff_sdc.tcl)
 views-build: eco
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS)/view.sdc
-	grep -q at_mean_arrival $(VIEWS)/view.sdc
+	@mkdir -p $(VIEWS)/model
+	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS)/model/view.sdc
+	grep -q at_mean_arrival $(VIEWS)/model/view.sdc
 	for corner in slow fast; do \
 	  $(ORFS) FLOW_VARIANT=eco view-corner VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(VIEWS) \
 	    VIEW_DATABASE=$(CURDIR)/$(VIEW_RESULTS)/6_final.odb VIEW_SPEF=$(CURDIR)/$(VIEW_RESULTS)/6_final.spef \
-	    VIEW_SDC=$(CURDIR)/$(VIEWS)/view.sdc \
+	    VIEW_SDC=$(CURDIR)/$(VIEWS)/model/view.sdc \
 	    VIEW_LEF=$$( [ $$corner = slow ] && echo $(CURDIR)/$(VIEWS)/snowstorm_che.lef ) \
 	    > $(VIEWS)/view_$$corner.log 2>&1 || { tail -n 20 $(VIEWS)/view_$$corner.log; exit 1; }; \
 	  for mode in func shift; do \
@@ -43,7 +44,9 @@ views-build: eco
 
 commit-views:
 	@mkdir -p $(COMMITTED_VIEWS)
-	cp $(VIEWS)/snowstorm_che.lef $(VIEWS)/snowstorm_che_ss.lib $(VIEWS)/snowstorm_che_ff.lib $(COMMITTED_VIEWS)/
+	cp $(VIEWS)/snowstorm_che.lef $(VIEWS)/snowstorm_che_ss.lib $(VIEWS)/snowstorm_che_ff.lib \
+	  $(VIEWS)/snowstorm_che_func_ss.sdc $(VIEWS)/snowstorm_che_func_ff.sdc \
+	  $(VIEWS)/snowstorm_che_shift_ss.sdc $(VIEWS)/snowstorm_che_shift_ff.sdc $(COMMITTED_VIEWS)/
 
 # LEF and Liberty as the SoC reads them, in a fresh session per corner with the kit's views
 # Frozen outline, in um
