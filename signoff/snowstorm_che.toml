@@ -73,3 +73,14 @@ sources.VSS = [
   ["M9", 312.12, 24.7], ["M9", 312.12, 74.1], ["M9", 333.72, 24.7], ["M9", 333.72, 74.1],
   ["M9", 355.32, 24.7], ["M9", 355.32, 74.1], ["M9", 376.92, 24.7], ["M9", 376.92, 74.1],
 ]
+
+# Release 1.1: power recovered at the same clock, outline, pins and targets. Power is at TT on the workload; the
+# banks' share of it is an estimate from their typical-only model. The cell area of release 1.0 (run signoff_7) is
+# the bar, so what the change adds is paid for elsewhere.
+[[goal]]
+figure = "power_mw"
+max = 38.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 12825
