@@ -6,9 +6,10 @@
 # -reference_pin that this session chose, and the flow-only branch of the functional constraints is not read.
 
 source $::env(SCRIPTS_DIR)/util.tcl
-set corner $::env(HANDOFF_CORNER)
+# read_liberty.tcl uses and unsets the global "corner"
+set view_corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
-set ::env(CORNERS) $corner
+set ::env(CORNERS) $view_corner
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 read_db $::env(HANDOFF_DATABASE)
@@ -25,7 +26,7 @@ report_worst_slack -min
 set written $::env(HANDOFF_SDC).tmp
 write_sdc -no_timestamp -digits 4 $written
 
-set label [dict get {slow SS fast FF} $corner]
+set label [dict get {slow SS fast FF} $view_corner]
 set channel [open $written]
 set body [read $channel]
 close $channel
