@@ -91,3 +91,29 @@ test-forced-unknown:
 test-slvt-limit:
 	@$(call own_expect,slvt_limit,the limit is 10%,env VT_DESIGN=$(OWN_DATABASE) VT_LIMIT=10 \
 	  openroad -no_splash -exit scripts/check_vt.tcl)
+
+# Sign-off's power of this build by kind of cell, unit and clock level, and the clock gates' enable duty, from
+# sign-off's power check and activity (run make signoff first); see scripts/power_table.py
+SIGNOFF_OUT = build/signoff/snowstorm_che
+POWER_TABLE = python3 scripts/power_table.py --report $(SIGNOFF_OUT)/report.json \
+  --instances $(SIGNOFF_OUT)/power/instances.tsv --activity $(SIGNOFF_OUT)/activity/activity.tcl
+
+.PHONY: power-table test-power-table
+
+power-table:
+	@mkdir -p $(OWN_BUILD)
+	CLASSIFY_DATABASE=$(OWN_FINAL) CLASSIFY_OUTPUT=$(OWN_BUILD)/classes.tsv \
+	  openroad -no_splash -exit scripts/classify_cells.tcl > $(OWN_BUILD)/classify.log 2>&1 || \
+	  { tail -n 5 $(OWN_BUILD)/classify.log; exit 1; }
+	$(POWER_TABLE) --classes $(OWN_BUILD)/classes.tsv --label "$(or $(RUN),this build)" \
+	  --json $(OWN_BUILD)/power_table.json | tee $(OWN_BUILD)/power_table.txt
+
+# The table must fail on a classification that lacks a bank
+test-power-table:
+	@grep -v 'fakeram_256x64' $(OWN_BUILD)/classes.tsv > $(OWN_BUILD)/classes_no_bank.tsv
+	@$(POWER_TABLE) --classes $(OWN_BUILD)/classes_no_bank.tsv --label test > $(OWN_BUILD)/power_table_test.log 2>&1; \
+	  result=$$?; cat $(OWN_BUILD)/power_table_test.log; \
+	  if [ $$result -eq 0 ]; then echo "test-power-table: the table passed a classification without the banks"; exit 1; fi; \
+	  grep -q "8 instances of sign-off's power have no class" $(OWN_BUILD)/power_table_test.log || \
+	  { echo "test-power-table: the table failed, but not on the missing banks"; exit 1; }; \
+	  echo "test-power-table: the table failed on the missing banks, as it must"
