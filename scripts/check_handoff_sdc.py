@@ -56,15 +56,17 @@ def static_faults(path, period):
         if not text or text.startswith("#"):
             continue
         word = text.split()[0]
+        # Braces quote names, which may hold brackets and dollar signs
+        bare = re.sub(r"\{[^{}]*\}", "{}", text)
         where = f"line {number}"
         if word == "source":
             faults.append(f"{where} sources an outside file: {text}")
             continue
         if word not in COMMANDS:
             faults.append(f"{where}: {word} is not a hand-off SDC command")
-        if "$" in text or "::" in text:
+        if "$" in bare or "::" in bare:
             faults.append(f"{where} reads a Tcl variable: {text}")
-        for query in re.findall(r"\[\s*(\S+)", text):
+        for query in re.findall(r"\[\s*([^\s\]]+)", bare):
             if query not in QUERIES:
                 faults.append(f"{where}: [{query} ...] is not an object query")
         if word == "create_clock":
