@@ -41,10 +41,10 @@ if {[info exists ::env(HANDOFF_REFERENCE_SDC)] && $::env(HANDOFF_REFERENCE_SDC) 
   set reference_text [read $channel]
   close $channel
   set pattern {-reference_pin \[get_pins \{([^\}]*)\}\]}
-  if {![regexp $pattern $reference_text -> reference_pin]} {
+  if {![regexp -- $pattern $reference_text -> reference_pin]} {
     error "no reference pin in $::env(HANDOFF_REFERENCE_SDC)"
   }
-  set replaced [regsub -all $pattern $body "-reference_pin \[get_pins {$reference_pin}\]" body]
+  set replaced [regsub -all -- $pattern $body "-reference_pin \[get_pins {$reference_pin}\]" body]
   if {$replaced == 0} {
     error "the $mode constraints have no reference pin to replace"
   }
