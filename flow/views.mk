@@ -29,11 +29,9 @@ views-build: eco
 	    > $(VIEWS)/view_$$corner.log 2>&1 || { tail -n 20 $(VIEWS)/view_$$corner.log; exit 1; }; \
 	  for mode in func shift; do \
 	    label=$${mode}_$$( [ $$corner = slow ] && echo ss || echo ff ); \
-	    reference=$$( [ $$mode = shift ] && echo $(CURDIR)/$(VIEWS)/snowstorm_che_func_$${label#shift_}.sdc ); \
 	    $(ORFS) FLOW_VARIANT=eco handoff-sdc HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
 	      HANDOFF_DATABASE=$(CURDIR)/$(VIEW_RESULTS)/6_final.odb HANDOFF_SPEF=$(CURDIR)/$(VIEW_RESULTS)/6_final.spef \
 	      HANDOFF_CONSTRAINTS=$(CURDIR)/constraints/$$mode.sdc HANDOFF_SDC=$(CURDIR)/$(VIEWS)/snowstorm_che_$$label.sdc \
-	      HANDOFF_REFERENCE_SDC=$$reference \
 	      > $(VIEWS)/handoff_$$label.log 2>&1 || { tail -n 20 $(VIEWS)/handoff_$$label.log; exit 1; }; \
 	  done; \
 	done
