@@ -67,9 +67,13 @@ test-check-congestion:
 # took from hold in run signoff_1, before the ECO repaired on the routed wiring's own extraction. That
 # extraction read hold at FF within 0.73 ps of sign-off's in run signoff_7, and a scan link between two flops on
 # one clock net has some 13 ps of hold slack at FF (the SDFHx1's clock-to-QN against its SI hold and the 8 ps
-# uncertainty), so 20 ps padded most links. 10 ps is the tree step's margin.
+# uncertainty), so 20 ps padded most links with an HB4xp67. The margin must still cover what the ECO's own
+# detailed route takes from hold after the repair, which judges the repaired nets on placement estimates: in
+# run signoff_9's first ECO, 10 ps left bank[7].ram/wdata_q[59]/SI at -1.15 ps at FF after the route (11.2 ps
+# taken), and release 1.0's 20 ps ended at +5.58 ps (14.4 ps taken). 18 ps covers that, and with the repair kept
+# to HB1xp67 a padded link costs 0.058 um2 instead of 0.102.
 export ECO_SETUP_MARGIN ?= 25
-export ECO_HOLD_MARGIN ?= 10
+export ECO_HOLD_MARGIN ?= 18
 export ECO_SLEW_MARGIN ?= 10
 export ECO_CLOCK_SLEW ?= 60
 
