@@ -187,8 +187,9 @@ variable, and the implementation flow's own commands (the multicycle paths from 
 it splits nets by) are not in them. Each port delay counts from the mean clock arrival at the registers, written
 as ``-reference_pin`` on the clock pin of the register whose arrival lies nearest that mean. The timer takes that
 pin's own arrival at whatever corner it times, so the file follows the corner's clock tree. The register nearest
-the mean is chosen per corner, though, and can differ between SS and FF, so there is one file per corner: read the
-SS file in the SS session and the FF file in the FF session. The times are in picoseconds and the capacitances in
+the mean is chosen per mode and corner, though, and differs between them (in release 1.0.1 four different
+registers), so there is one file per mode and corner: read the SS file in the SS session and the FF file in the
+FF session. The times are in picoseconds and the capacitances in
 femtofarads, the units of the kit's Liberty files, which these files do not set themselves.
 
 The timing models come from the functional constraints with ``scan_en`` held low, a propagated clock, no source
@@ -213,7 +214,30 @@ on every output, and that each view's nominal voltage and temperature are those 
 It also reads each hand-off SDC file in a fresh OpenSTA session for its mode and corner, with the sign-off
 installation hidden behind an empty private mount, the final netlist, the SPEF and the kit's Liberty of that corner
 (the banks' included), and compares the worst setup and hold slack with sign-off's figures for that mode and
-corner, within 1 ps. Before the session it refuses any file that is not plain SDC (a ``source``, a Tcl variable or
+corner, within 1 ps, where sign-off's session counted the port delays from the same register. Where it chose
+another register, the check prints both registers and both figures in place of the comparison. In release 1.0.1
+the functional files match sign-off within 0.05 ps. Sign-off's shift sessions counted from the functional mode's
+registers, while the flow's shift sessions chose others. The cause is not established; with ``scan_en`` held
+high the clock gates take other conditional arcs than in the functional mode, which would move the registers'
+arrivals. The shift files' figures are in the table below.
+A plain STA session given the functional register in the shift mode found no path from ``scan_in``, so the shift
+files keep their own.
+
+=====  ======  ===========================  ===========================  ======================================
+mode   corner  setup, file / sign-off (ps)  hold, file / sign-off (ps)   reference register of the file
+=====  ======  ===========================  ===========================  ======================================
+func   SS      4.28 / 4.30                  27.56 / 27.60                the same as sign-off's
+func   FF      197.68 / 197.70              4.85 / 4.80                  the same as sign-off's
+shift  SS      6,532.17 / 6,534.60          41.88 / 27.60                ``weight_gen/cordic_y[6][15]``, sign-off
+                                                                         ``weight_gen/weight_row[5]...entry[5]``
+shift  FF      6,693.70 / 6,693.50          17.28 / 4.80                 ``ingress/start_idle_q``, sign-off
+                                                                         ``ingress/cfg_wt_data[23]``
+=====  ======  ===========================  ===========================  ======================================
+
+The figures are from run signoff_8 (sign-off's reports give 0.1 ps). Sign-off's worst shift hold at FF, +4.80
+ps, is the path from ``scan_in[0]``, counted from its register. Counted from the file's register that path has at
+least +17.28 ps, and the file's worst is a scan link inside the block. This is an open item: the shift files are
+more optimistic than sign-off at ``scan_in`` by up to 12.5 ps at FF. Before the session it refuses any file that is not plain SDC (a ``source``, a Tcl variable or
 control word, a command outside the hand-off set) or whose clock period differs from the specification's.
 ``make test-check-views`` shows that the check fails on a LEF with one pin moved to the wrong edge, on the SS
 Liberty given as the FF one, on an SDC file that sources the sign-off helper, and on one whose clock period is

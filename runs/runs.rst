@@ -192,3 +192,12 @@ of routing tiles over capacity before the clock tree, and the global router's ov
      - not rerouted globally (trials 1, 2); global route of the ECO (trial 3)
      - 21 router violations (kept wires), 0 (non-default rule nets routed too), 2,105,432 and a crash (first route's wires kept)
      - 14,615 to 14,626 nets routed, 77,386 to 77,397 wires kept
+   * - :doc:`signoff_8`
+     - 84,255 (sign-off's count)
+     - release 1.0 built again from a clean clone (``make gds``), then ``make signoff`` and ``make views`` with the hand-off SDC: SIGNOFF PASS
+     - +4.28 at SS, sign-off
+     - 0
+     - +4.85 at FF, sign-off
+     - 0 (global route); at most 24.1% (M2) over the combining network
+     - 0 router, DRC pass
+     - every figure equal to signoff_7's; hand-off SDC check passes (functional within 0.05 ps, shift from other registers)

@@ -21,7 +21,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# hand-off LEF and Liberty, written by make views and committed
+# hand-off LEF, Liberty and SDC, written by make views and committed
 [[rebuilt]]
 committed = "views/*.lef"
 built = "build/views/*.lef"
@@ -29,6 +29,10 @@ built = "build/views/*.lef"
 [[rebuilt]]
 committed = "views/*.lib"
 built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
 
 # Constant flops that synthesis ties off
 [[retimed]]
