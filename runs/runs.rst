@@ -201,3 +201,12 @@ of routing tiles over capacity before the clock tree, and the global router's ov
      - 0 (global route); at most 24.1% (M2) over the combining network
      - 0 router, DRC pass
      - every figure equal to signoff_7's; hand-off SDC check passes (functional within 0.05 ps, shift from other registers)
+   * - :doc:`release_8`
+     - 84,255 (sign-off's count)
+     - ``signoff run --release`` on signoff_8's build at commit 8d2c81a (release 1.0.1): SIGNOFF PASS
+     - +4.28 at SS, sign-off
+     - 0
+     - +4.85 at FF, sign-off
+     - as signoff_8
+     - DRC pass
+     - 30 checks passed, rebuilt 7 of 7 (LEF, Liberty and SDC), none open

@@ -44,5 +44,4 @@ Failure tests (``make test-check-views``): the check failed on an SDC with ``sou
 (its static reading, and the STA session, which could not read the file behind the private mount), and on one
 with a 1,000 ps clock period (the period, and setup +293.46 against +197.70 ps).
 
-Power of this build by kind of cell (``make power-table`` on power11's scripts, from sign-off's power check of
-step 2) is in ``runs/power_1.rst``.
+The release run on this build is ``runs/release_8.rst`` (SIGNOFF PASS).

@@ -17,12 +17,13 @@ are signoff_7's and signoff_8's.
 
 ## Release
 
-Release 1.0.1 is the commit that adds the four SDC files to `views/` (its hash is given in the next commit). It changes the hand-off constraints only. `make views` now writes each mode's
+Release 1.0.1 is commit 8d2c81a. It changes the hand-off constraints only. `make views` now writes each mode's
 SDC at SS and at FF as plain SDC from the final database (`views/snowstorm_che_{func,shift}_{ss,ff}.sdc`, now
 committed beside the LEF and Liberty and compared by sign-off's rebuilt check), and `make check-views` reads each
 in a plain STA session without the sign-off installation and compares it with sign-off (see `doc/integration.rst`,
 section Views). The LEF, the Liberty views and the layout are release 1.0's, from run signoff_8. The release run
-is in `runs/release_8.rst`.
+on signoff_8's build at that commit gave **SIGNOFF PASS** (release_8: 30 passed, rebuilt 7 of 7, none open;
+`runs/release_8.rst`).
 
 Release 1.0 is commit d969ba1 (views from signoff_6 committed, no pending row). It ships `views/snowstorm_che.lef`,
 `views/snowstorm_che_ss.lib` and `views/snowstorm_che_ff.lib`; the GDS, netlist, SPEF and SDC are rebuilt by
