@@ -72,7 +72,7 @@ two taps would save about 8,000 cells but double the drain to 16,384 cycles, abo
 
 The test command is `make ci`. It runs the reference model's unit tests, the sign-off command's lock, design, bench,
 coverage and mutants checks, the flow through global placement with its placement gate, the floorplan check and its
-failure demonstration, and `signoff run --early` on the placed database. With an empty HOME it took 20.1 minutes on 8 threads at commit cfa4c3b, 16.5 at a440ca2 and 14.8 at f08ee9e,
+failure demonstration, and `signoff run --early` on the placed database. With an empty HOME it took 21.0 minutes on 6 threads at commit 8a72b8b (beside a running detailed route), 20.1 on 8 threads at cfa4c3b, 16.5 at a440ca2 and 14.8 at f08ee9e,
 and 18.0 minutes on 5 threads at 602460f.
 
 | Target | What it does |
