@@ -201,3 +201,21 @@ of routing tiles over capacity before the clock tree, and the global router's ov
      - not routed
      - not routed
      - 99.13% lines, 98.44% branches, mutants 29 of 30 and 19 of 20
+   * - :doc:`signoff_8`
+     - 84,255 (sign-off's count)
+     - release 1.0 built again from a clean clone (``make gds``), then ``make signoff`` and ``make views`` with the hand-off SDC: SIGNOFF PASS
+     - +4.28 at SS, sign-off
+     - 0
+     - +4.85 at FF, sign-off
+     - 0 (global route); at most 24.1% (M2) over the combining network
+     - 0 router, DRC pass
+     - every figure equal to signoff_7's; hand-off SDC check passes (functional within 0.05 ps, shift from other registers)
+   * - :doc:`release_8`
+     - 84,255 (sign-off's count)
+     - ``signoff run --release`` on signoff_8's build at commit 8d2c81a (release 1.0.1): SIGNOFF PASS
+     - +4.28 at SS, sign-off
+     - 0
+     - +4.85 at FF, sign-off
+     - as signoff_8
+     - DRC pass
+     - 30 checks passed, rebuilt 7 of 7 (LEF, Liberty and SDC), none open

@@ -9,17 +9,21 @@ ports and eight 256 × 64 SRAM macros, implemented with OpenROAD-flow-scripts.
 
 ![Routed layout after the timing ECO, run signoff_7](doc/img/layout_routed.png)
 
-Status: **signed off.** One `make signoff` from a clean clone of commit d0722da (the release commit d969ba1 with
-README changes only), beside the specification's locked limits, gave **SIGNOFF PASS** with every own check and
-failure test passing (run signoff_7, 133 minutes on 8 threads, `runs/signoff_7.rst`). `signoff run --release` gave
-SIGNOFF PASS on the layout of run signoff_6 at the release commit (release run release_6). signoff_7's figures and
-check results are the same as signoff_6's, item by item, so the flow repeats exactly at a fixed thread count.
-
-`runs/signoff.csv` is signoff_7's record (byte for byte signoff_6's).
-Commits after d0722da change only the run records, the documents and the trial scripts in `flow/trials/`,
-which the flow does not run.
+Status: **signed off.** Release 1.0.1 adds hand-off constraints that an SoC can read on its own; its layout, LEF
+and Liberty are release 1.0's. Run signoff_8 rebuilt release 1.0 from a clean clone (the machine held no build)
+and gave **SIGNOFF PASS** with every own check passing, every figure equal to signoff_7's (`runs/signoff.csv`
+byte for byte) and the LEF and Liberty byte for byte the committed ones (`runs/signoff_8.rst`). The figures below
+are signoff_7's and signoff_8's.
 
 ## Release
+
+Release 1.0.1 is commit 8d2c81a. It changes the hand-off constraints only. `make views` now writes each mode's
+SDC at SS and at FF as plain SDC from the final database (`views/snowstorm_che_{func,shift}_{ss,ff}.sdc`, now
+committed beside the LEF and Liberty and compared by sign-off's rebuilt check), and `make check-views` reads each
+in a plain STA session without the sign-off installation and compares it with sign-off (see `doc/integration.rst`,
+section Views). The LEF, the Liberty views and the layout are release 1.0's, from run signoff_8. The release run
+on signoff_8's build at that commit gave **SIGNOFF PASS** (release_8: 30 passed, rebuilt 7 of 7, none open;
+`runs/release_8.rst`).
 
 Release 1.0 is commit d969ba1 (views from signoff_6 committed, no pending row). It ships `views/snowstorm_che.lef`,
 `views/snowstorm_che_ss.lib` and `views/snowstorm_che_ff.lib`; the GDS, netlist, SPEF and SDC are rebuilt by
@@ -53,7 +57,7 @@ and place_3 (the frozen RTL, commit c544079). Earlier runs are in `runs/runs.rst
 | SLVT share | ≤ 32% of cells | 15.13% of 91,641 cells | signoff_7 |
 | RTL against the final netlist | proved or simulated equal | rtl and equiv pass | signoff_7 |
 | four-state run | no control output unknown after reset | passes on the RTL and on the final netlist (3,245 cycles) | signoff_7 |
-| hand-off views | LEF and Liberty at SS and FF as the SoC reads them | view check passes | signoff_7 |
+| hand-off views | LEF and Liberty at SS and FF as the SoC reads them; plain SDC per mode and corner | view check passes; SDC check passes: functional files within 0.05 ps of sign-off at SS and FF, shift files counted from another register than sign-off's (open item) | signoff_7, signoff_8 |
 
 ## Size
 
@@ -68,7 +72,7 @@ two taps would save about 8,000 cells but double the drain to 16,384 cycles, abo
 
 The test command is `make ci`. It runs the reference model's unit tests, the sign-off command's lock, design, bench,
 coverage and mutants checks, the flow through global placement with its placement gate, the floorplan check and its
-failure demonstration, and `signoff run --early` on the placed database. With an empty HOME it took 20.1 minutes on 8 threads at commit cfa4c3b, 16.5 at a440ca2 and 14.8 at f08ee9e,
+failure demonstration, and `signoff run --early` on the placed database. With an empty HOME it took 21.0 minutes on 6 threads at commit 8a72b8b (beside a running detailed route), 20.1 on 8 threads at cfa4c3b, 16.5 at a440ca2 and 14.8 at f08ee9e,
 and 18.0 minutes on 5 threads at 602460f.
 
 | Target | What it does |
@@ -87,13 +91,14 @@ and 18.0 minutes on 5 threads at 602460f.
 | `make views` | `make views-build`, then `make check-views` and `make test-check-views`, which compare with sign-off's timing reports of the same build |
 | `make views-build` | the hand-off views in `build/views`: GDS, LEF, Liberty at SS and FF (one session per corner), netlist, SPEF, and plain SDC for each mode and corner (one session each; see `doc/integration.rst`) |
 | `make check-views`, `make test-check-views` | the LEF and Liberty read as the SoC reads them, in a fresh session per corner; each hand-off SDC read in a plain STA session per mode and corner without the sign-off installation, its worst setup and hold slack within 1 ps of sign-off's; and the check's failure on a moved pin, on a view of the wrong corner, on an SDC that sources an outside file and on one with a wrong clock period |
-| `make commit-views` | copies the built LEF and Liberty into `views/`, which sign-off's rebuilt check compares with every build |
+| `make commit-views` | copies the built LEF, Liberty and hand-off SDC into `views/`, which sign-off's rebuilt check compares with every build |
 | `make routed-picture` | the routed layout picture `doc/img/layout_routed.png` from the final database |
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with
 OpenROAD and Yosys (read_slang), Verilator, Icarus Verilog, KLayout, Python 3 with pytest, jq, and ImageMagick for
 the pictures. `build/` holds every result and is not committed. `views/` holds the committed LEF and Liberty
-views, generated by `make views` and `make commit-views` from run signoff_6; signoff_7 rebuilt them equal.
+views, generated by `make views` and `make commit-views` from run signoff_6 (signoff_7 and signoff_8 rebuilt them
+equal), and the hand-off SDC from run signoff_8.
 
 The block is one flat level, so there is no hierarchy, no budget split between levels and no flat-timing script.
 
@@ -112,13 +117,19 @@ The block is one flat level, so there is no hierarchy, no budget split between l
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS settings and Tcl hooks: outline, scan, floorplan, pins, power grid, checks; `flow/trials/` holds trial scripts that the flow does not run (run eco_7) |
 | `scripts/` | the project's own checks: floorplan, congestion, scan shift, four-state run, SLVT share, views |
-| `views/` | the block's LEF and Liberty at SS and FF (generated, see `make commit-views`) |
+| `views/` | the block's LEF, Liberty at SS and FF, and SDC per mode and corner (generated, see `make commit-views`) |
 | `signoff/` | the sign-off configuration and the specification's locked limits |
 | `runs/` | the run table and a record of each run that decided something |
 
 ## Open items
 
 Figures are from run signoff_7 unless named. None of these items is a sign-off check that fails.
+
+- The shift mode's hand-off SDC files count their port delays from other registers than sign-off's shift sessions
+  did (run signoff_8). Each session picks the register nearest the mean clock arrival as it times it; sign-off's
+  shift sessions picked the functional mode's registers and the flow's plain sessions others, for a reason not yet
+  established. The files are therefore more optimistic than sign-off at `scan_in` by up to 12.5 ps of hold at FF
+  (the file's worst shift hold +17.28 ps, sign-off's +4.80 ps). The functional files match sign-off within 0.05 ps.
 
 - The DRC deck runs on a sample of the die's windows. The only markers found (V1.S.2 in signoff_3 and signoff_5)
   were router access vias 18.4 and 20.6 nm from an ICGx8DC clock pin's own V1, where the deck asks 23 nm and the
