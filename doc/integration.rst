@@ -69,15 +69,16 @@ Clock
 
 ``core_clk`` is the only clock. It runs at 1,105.92 MHz in the functional mode and at 100 MHz for scan shift, on the
 same pin. Inside the block it runs as a trunk from the west pin to the middle of the core and fans out from there.
-The banks' clock pins are tapped ahead of their registers to give the banks their input hold: 60.8 to 79.8 ps
-ahead at the tree step of runs signoff_5 and signoff_7, where 50 ps was planned.
+The banks' clocks are tapped ahead of their registers to give the banks their input hold, and each bank's clock
+is gated by its registered request inside the block: 44.4 to 74.2 ps ahead at the macro pins at the tree step of
+run signoff_9 (release 1.1), where 50 ps was planned.
 
 =================================================  =======================  =====================
 Item                                               Value                    Run
 =================================================  =======================  =====================
 pin                                                ``core_clk``, west, M4
-mean clock arrival at the registers, SS            375.6 ps                 signoff_6, 7
-mean clock arrival at the registers, FF            252.3 ps                 signoff_6, 7
+mean clock arrival at the registers, SS            415.2 ps (sign-off)      signoff_9
+mean clock arrival at the registers, FF            267.7 ps (FF view)       signoff_9
 =================================================  =======================  =====================
 
 The port budgets assume that the registers at the SoC end of each port path are clocked at the same time as the
@@ -145,11 +146,12 @@ the block at exactly these points. The static IR drop limit of 3% per rail is th
 the SoC's own grid up to the feed points comes on top of it.
 
 The specification assumes 2.5 mW for each SRAM macro. Sign-off's analysis runs at the typical corner with the
-activity of the testbench's sustained workload, where each SRAM draws 3.12 mW from its Liberty model.
-That is above 2.5 mW, so no higher figure was forced on the macros. The resulting drop is 1.70% (11.9 mV) on VDD
-and 2.11% (14.8 mV) on VSS, with 54.2 mW for the whole block (runs signoff_6 and signoff_7). These figures rest on the
-kit's typical-only view of ``fakeram_256x64`` and are estimates. Each of the four copies draws this power from the
-SoC's grid.
+activity of the testbench's sustained workload. In release 1.1 each bank's clock runs only in the cycles that
+access it, and each SRAM draws 0.75 mW from its Liberty model (3.12 mW in release 1.0). The resulting drop is
+2.29% (16.0 mV) on the worst rail, with 36.56 mW for the whole block (run signoff_9). The drop at the
+specification's 2.5 mW per SRAM was not analysed for release 1.1 (release 1.0, at 3.12 mW per SRAM, gave 1.70% on
+VDD and 2.11% on VSS on the same grid). These figures rest on the kit's typical-only view of ``fakeram_256x64``
+and are estimates. Each of the four copies draws this power from the SoC's grid.
 
 Views
 =====

@@ -219,3 +219,30 @@ of routing tiles over capacity before the clock tree, and the global router's ov
      - as signoff_8
      - DRC pass
      - 30 checks passed, rebuilt 7 of 7 (LEF, Liberty and SDC), none open
+   * - :doc:`power_1`
+     - (signoff_8's build)
+     - release 1.0's power by kind of cell, unit and clock level
+     - not timed
+     - not timed
+     - not timed
+     - as signoff_8
+     - as signoff_8
+     - 54.20 mW: banks 24.94, clock tree 10.73, registers 8.84
+   * - :doc:`signoff_9`
+     - 84,263 (sign-off's count)
+     - release 1.1 (bank clock gate): ``make signoff`` from a clean clone, ECO run twice; SIGNOFF OPEN (rebuilt only)
+     - +13.45 at SS, sign-off
+     - 0
+     - +7.26 at FF, sign-off
+     - 0 (global route); at most 23.6% (M2) over the combining network
+     - 0 router, DRC pass
+     - 36.56 mW, 12,513.7 um2 of cells, 91,192 cells placed, SLVT 14.06%
+   * - :doc:`power_2`
+     - (signoff_9's build)
+     - release 1.1's power by kind of cell, unit and clock level
+     - not timed
+     - not timed
+     - not timed
+     - as signoff_9
+     - as signoff_9
+     - 36.56 mW: banks 6.01, clock tree 12.05, registers 8.78

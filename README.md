@@ -7,15 +7,37 @@ the bundle, folds the derotation into an 8 × 8 Wiener table and combines the sl
 cycle. It is one flat ASAP7 hard macro, `snowstorm_che`, with one clock (`core_clk`, 1,105.92 MHz), AXI4-Stream
 ports and eight 256 × 64 SRAM macros, implemented with OpenROAD-flow-scripts.
 
-![Routed layout after the timing ECO, run signoff_7](doc/img/layout_routed.png)
+![Routed layout after the timing ECO, run signoff_7 (release 1.0)](doc/img/layout_routed.png)
 
-Status: **signed off.** Release 1.0.1 adds hand-off constraints that an SoC can read on its own; its layout, LEF
-and Liberty are release 1.0's. Run signoff_8 rebuilt release 1.0 from a clean clone (the machine held no build)
-and gave **SIGNOFF PASS** with every own check passing, every figure equal to signoff_7's (`runs/signoff.csv`
-byte for byte) and the LEF and Liberty byte for byte the committed ones (`runs/signoff_8.rst`). The figures below
-are signoff_7's and signoff_8's.
+Status: **release 1.1.** Each SRAM bank's clock is now gated by its registered request, which takes the block
+from 54.20 to 36.56 mW at TT on the workload in the same outline, pins, clock and targets, with less cell area
+(12,513.7 against 12,825.0 µm²). Run signoff_9 (one `make signoff` from a clean clone, the ECO run a second time
+in the same clone; `runs/signoff_9.rst`) gave SIGNOFF OPEN with `rebuilt` its only open item, since this build's
+views are committed after it; the release run on that build with the views committed is release_9
+(`runs/release_9.rst`). The targets below are signoff_9's unless named; the banks' figures are estimates from
+their typical-only model.
 
 ## Release
+
+Release 1.1 is commit RELEASE11, signed by run signoff_9 and release run release_9 (verdict in
+`runs/release_9.rst`); its views (`views/`) are signoff_9's. Against release 1.0 (runs signoff_7 and signoff_8;
+`runs/power_1.rst`, `runs/power_2.rst`):
+
+| figure (sign-off) | release 1.0 | release 1.1 |
+| --- | --- | --- |
+| power at TT on the workload | 54.20 mW | 36.56 mW (goal ≤ 38.0) |
+| banks / clock tree buffers / clock gates | 24.94 / 10.73 / 1.16 mW | 6.01 / 12.05 / 1.21 mW |
+| registers / hold cells / other buffers / other logic | 8.84 / 0.20 / 2.44 / 5.90 mW | 8.78 / 0.19 / 2.41 / 5.91 mW |
+| cell area | 12,825.0 µm² | 12,513.7 µm² (goal ≤ 12,825) |
+| cells placed (after synthesis) | 91,641 (84,255) | 91,192 (84,263) |
+| hold cells | 8,839 (7,284 HB4xp67, about 860 µm²) | 7,441 (5,962 HB1xp67, about 454 µm²) |
+| setup WNS at SS / hold WNS at FF | +4.28 / +4.85 ps | +13.45 / +7.26 ps |
+| clock latency at SS, skew | 375.6 ps, 48.8 ps | 415.2 ps, 48.8 ps |
+| IR drop, worst rail | 2.11% (14.8 mV) | 2.29% (16.0 mV) |
+
+What changed: the bank clock gate in `che_bank_ram` (reviewed in `doc/design_review.rst`, rows 13 to 17); the tree
+step taps each bank's gate and measures the lead at the macro pin; the ECO's hold repair uses `HB1xp67` with an
+18 ps margin. Release 1.0 stays buildable: `git checkout d969ba1 && make signoff` (or 8d2c81a for 1.0.1's views).
 
 Release 1.0.1 is commit 8d2c81a. It changes the hand-off constraints only. `make views` now writes each mode's
 SDC at SS and at FF as plain SDC from the final database (`views/snowstorm_che_{func,shift}_{ss,ff}.sdc`, now
@@ -31,33 +53,33 @@ Release 1.0 is commit d969ba1 (views from signoff_6 committed, no pending row). 
 
 ## Targets and results
 
-Rows name their run: signoff_7 (`runs/signoff_7.rst`: one `make signoff` from a clean clone of commit d0722da),
-and place_3 (the frozen RTL, commit c544079). Earlier runs are in `runs/runs.rst`.
+Rows name their run: signoff_9 (`runs/signoff_9.rst`, release 1.1) and place_3 (the frozen RTL, commit c544079).
+Release 1.0's figures are in `runs/signoff_7.rst` and `runs/signoff_8.rst`. Earlier runs are in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| core_clk, setup at SS with OCV and 27 ps uncertainty | 904.22 ps, WNS ≥ 0 | +4.28 ps; TT +138.8 ps, FF +197.7 ps | signoff_7 |
-| hold at SS, TT and FF, 8 ps uncertainty | WNS ≥ 0 | SS +27.6 ps, TT +15.7 ps, FF +4.85 ps, both modes | signoff_7 |
-| scan shift mode | 100 MHz, eight chains | setup +6,534.6 ps at SS; 8 chains of 1,416 or 1,417 flops, shift simulation passes on the final netlist | signoff_7 |
-| clock tree | banks' clocks about 50 ps ahead of their registers | latency 375.6 ps at SS (622.7 in signoff_1), 252.3 ps at FF; skew 48.8 ps, port skew 14.9 ps; clock slew 35.0 ps at TT (limit 60); banks 60.8 to 79.8 ps ahead at the tree step | signoff_7 |
-| data slew | Liberty's 0.32 ns | passes at SS, TT and FF; worst 0.2866 ns at SS | signoff_7 |
-| I/O budgets (in 360 ps, out 400 ps, reset 450 ps) | from the mean clock arrival | sdc, constrained and exceptions pass | signoff_7 |
+| core_clk, setup at SS with OCV and 27 ps uncertainty | 904.22 ps, WNS ≥ 0 | +13.45 ps; TT +207.2 ps, FF +279.0 ps | signoff_9 |
+| hold at SS, TT and FF, 8 ps uncertainty | WNS ≥ 0 | SS +29.3 ps, TT +18.0 ps, FF +7.26 ps, both modes | signoff_9 |
+| scan shift mode | 100 MHz, eight chains | setup +6,530.1 ps at SS; 8 chains of 1,416 or 1,417 flops, shift simulation passes on the final netlist | signoff_9 |
+| clock tree | banks' clocks about 50 ps ahead of their registers | latency 415.2 ps at SS (375.6 in release 1.0); skew 48.8 ps, port skew 22.3 ps; clock slew 46.6 ps at TT (limit 60); banks 44.4 to 74.2 ps ahead at the tree step, measured at the macro pins behind their gates | signoff_9 |
+| data slew | Liberty's 0.32 ns | passes at SS, TT and FF (electrical check) | signoff_9 |
+| I/O budgets (in 360 ps, out 400 ps, reset 450 ps) | from the mean clock arrival | sdc, constrained and exceptions pass | signoff_9 |
 | outline | 4:1, 46% starting utilization | core 386.64 × 96.66 µm, die 395.28 × 98.82 µm (39,062 µm²), 45.96% at the floorplan | place_3, signoff_7 |
-| placed cells | about 50,000 planned (limit 100,000) | 84,255 after synthesis (sign-off's count); 91,641 placed after the ECO | signoff_7 |
-| drain of an 8-slot bundle | ≤ 8,192 cycles | 8,191 | signoff_7 bench |
-| first estimate after the closing beat | ≤ 200 cycles | 126 worst over all runs | signoff_7 bench |
-| bit-exact against the model | every beat | bench and gatesim pass | signoff_7 |
-| coverage | 90% lines and branches | 99.13% lines, 98.44% branches | signoff_7 |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | signoff_7 |
-| routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, routing check passes, 0 router violations, 487,010 µm | signoff_7 |
-| DRC and LVS | clean | both pass (the deck runs on a sample of windows) | signoff_7 |
-| congestion over the combining network | zero overflow, ≤ 85% per layer | overflow 0, at most 24.1% (M2) at global route | signoff_7 |
-| static IR drop | 3% per rail, 2.5 mW per SRAM | 1.70% on VDD (11.9 mV), 2.11% on VSS (14.8 mV); SRAMs 3.12 mW each from Liberty at the workload | signoff_7 |
-| power | none set | 54.20 mW at TT on the workload, 12.29 mW of it in the clock | signoff_7 |
-| SLVT share | ≤ 32% of cells | 15.13% of 91,641 cells | signoff_7 |
-| RTL against the final netlist | proved or simulated equal | rtl and equiv pass | signoff_7 |
-| four-state run | no control output unknown after reset | passes on the RTL and on the final netlist (3,245 cycles) | signoff_7 |
-| hand-off views | LEF and Liberty at SS and FF as the SoC reads them; plain SDC per mode and corner | view check passes; SDC check passes: functional files within 0.05 ps of sign-off at SS and FF, shift files counted from another register than sign-off's (open item) | signoff_7, signoff_8 |
+| placed cells | about 50,000 planned (limit 100,000) | 84,263 after synthesis (sign-off's count); 91,192 placed after the ECO | signoff_9 |
+| drain of an 8-slot bundle | ≤ 8,192 cycles | 8,191 | signoff_9 bench |
+| first estimate after the closing beat | ≤ 200 cycles | 126 worst over all runs | signoff_9 bench |
+| bit-exact against the model | every beat | bench and gatesim pass | signoff_9 |
+| coverage | 90% lines and branches | 99.13% lines, 98.44% branches | signoff_9 |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | signoff_9 |
+| routing layers | signals M1 to M7, power M8 and M9 | routing check passes, 0 router violations, 490,915 µm | signoff_9 |
+| DRC and LVS | clean | both pass (the deck runs on a sample of windows) | signoff_9 |
+| congestion over the combining network | zero overflow, ≤ 85% per layer | overflow 0, at most 23.6% (M2) at global route | signoff_9 |
+| static IR drop | 3% per rail, 2.5 mW per SRAM | worst rail 2.29% (16.0 mV); SRAMs 0.75 mW each from Liberty at the workload (estimate) | signoff_9 |
+| power | release 1.1 goal ≤ 38.0 mW | 36.56 mW at TT on the workload (54.20 in release 1.0), 13.58 mW of it in the clock | signoff_9 |
+| SLVT share | ≤ 32% of cells | 14.06% of 91,192 cells | signoff_9 |
+| RTL against the final netlist | proved or simulated equal | rtl and equiv pass | signoff_9 |
+| four-state run | no control output unknown after reset | passes on the RTL and on the final netlist (3,245 cycles) | signoff_9 |
+| hand-off views | LEF and Liberty at SS and FF as the SoC reads them; plain SDC per mode and corner | view check passes; SDC check passes: functional files within 0.05 ps of sign-off at SS and FF, shift files counted from another register than sign-off's (open item) | signoff_9 |
 
 ## Size
 
@@ -123,7 +145,7 @@ The block is one flat level, so there is no hierarchy, no budget split between l
 
 ## Open items
 
-Figures are from run signoff_7 unless named. None of these items is a sign-off check that fails.
+Figures are from run signoff_9 (release 1.1) unless named. None of these items is a sign-off check that fails.
 
 - The shift mode's hand-off SDC files count their port delays from other registers than sign-off's shift sessions
   did (run signoff_8). Each session picks the register nearest the mean clock arrival as it times it; sign-off's
@@ -144,10 +166,24 @@ Figures are from run signoff_7 unless named. None of these items is a sign-off c
   cause is not yet known. The first route also has no V1 keep-outs at the clock gates, so kept wires would keep
   its access vias beside them. The ECO's own extraction read setup within 0.01 ps of sign-off, and hold at FF
   0.73 ps above it (+5.58 against +4.85 ps). Its hold margin of 20 ps inserted 1,994 hold buffers.
-- The bank taps lead their interface registers by 60.8 to 79.8 ps at the tree step, against the 50 ps planned.
-  Each tap's feed buffer stands beside the tree buffer that it taps, at the centre of the die, and drives up to
-  176 µm of wire to its bank. The tap inputs read up to 348 ps of slew at SS before the ECO and 161.5 ps after it,
-  against the ECO's own target of 60 ps; sign-off's clock pin slew (35.0 ps at TT) and the Liberty limit pass.
+- Release 1.1 gave back clock latency: 415.2 ps at SS against 375.6 in release 1.0, with the same 48.8 ps skew.
+  The tree builder built the free registers' tree about 28 ps later relative to the gated branches than in release
+  1.0, and the tree step then padded 816 gated branches with delay buffers (71 in release 1.0), which cost 2.6 mW
+  of the clock tree's 12.05 mW (`runs/power_2.rst`). The cause of the later tree is not established; holding the
+  tree builder's clustering at release 1.0's choice gave a deeper tree in a trial.
+- Static IR drop was analysed at the workload's power, where each SRAM draws 0.75 mW from its Liberty model in
+  release 1.1, below the specification's 2.5 mW per SRAM (release 1.0 drew 3.12 mW each and gave 2.11%).
+  Sign-off's `macro_mw` would add the assumed power to the power figure as well, so the drop at 2.5 mW per SRAM
+  has not been run for release 1.1; the grid is release 1.0's.
+- The banks lead their interface registers by 44.4 to 74.2 ps at the tree step (planned 50), measured at the
+  macro pins behind their gates. Each tap's feed buffer stands by its tree net's driver and drives the wire to the
+  bank; the taps' inputs read up to 169.1 ps of slew at SS at the tree step and 103.3 ps after the ECO, against
+  the ECO's own 60 ps target (sign-off's clock pin slew, 46.6 ps at TT, and the Liberty limit pass).
+- The ECO's hold repair judges the nets it changes on placement estimates, and its own detailed route then took
+  up to 11.2 to 14.4 ps from a repaired link; the 18 ps margin covers that but pads more scan links than the
+  cells' own figures need (an abutted link has some 13 ps of hold slack at FF).
+- Registers behind no clock gate draw 6.36 mW (weight generator, egress, drift fit; `runs/power_1.rst`); gating
+  them needs an RTL change and is not in release 1.1.
 - Two mutants survive, one in each draw, and neither can be seen at the ports. One inverts the clock of the weight
   gate at row 2, column 4, so its entry loads the same weight half a cycle early, and nothing reads that row at
   that edge. The other holds `test_delta`'s load enable at 1. It then takes extra values during a test, but at
