@@ -7,7 +7,7 @@ the bundle, folds the derotation into an 8 × 8 Wiener table and combines the sl
 cycle. It is one flat ASAP7 hard macro, `snowstorm_che`, with one clock (`core_clk`, 1,105.92 MHz), AXI4-Stream
 ports and eight 256 × 64 SRAM macros, implemented with OpenROAD-flow-scripts.
 
-![Routed layout after the timing ECO, run signoff_7 (release 1.0)](doc/img/layout_routed.png)
+![Routed layout after the timing ECO, run signoff_9 (release 1.1)](doc/img/layout_routed.png)
 
 Status: **release 1.1.** Each SRAM bank's clock is now gated by its registered request, which takes the block
 from 54.20 to 36.56 mW at TT on the workload in the same outline, pins, clock and targets, with less cell area
@@ -114,6 +114,7 @@ and 18.0 minutes on 5 threads at 602460f.
 | `make views-build` | the hand-off views in `build/views`: GDS, LEF, Liberty at SS and FF (one session per corner), netlist, SPEF, and plain SDC for each mode and corner (one session each; see `doc/integration.rst`) |
 | `make check-views`, `make test-check-views` | the LEF and Liberty read as the SoC reads them, in a fresh session per corner; each hand-off SDC read in a plain STA session per mode and corner without the sign-off installation, its worst setup and hold slack within 1 ps of sign-off's; and the check's failure on a moved pin, on a view of the wrong corner, on an SDC that sources an outside file and on one with a wrong clock period |
 | `make commit-views` | copies the built LEF, Liberty and hand-off SDC into `views/`, which sign-off's rebuilt check compares with every build |
+| `make power-table`, `make test-power-table` | sign-off's power of the build by kind of cell, unit and clock level, and the clock gates' enable duty (after `make signoff`), and the table's failure on a classification without the banks |
 | `make routed-picture` | the routed layout picture `doc/img/layout_routed.png` from the final database |
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with
