@@ -54,3 +54,29 @@ SS, 5 pins over the ECO's 60 ps target (161.5 ps in release 1.0); sign-off's clo
 
 Own checks after sign-off: view check and hand-off SDC check PASS (functional files within 0.05 ps of sign-off),
 congestion (overflow 0), SLVT 14.06%, floorplan, scan shift (8 chains of 1,416 or 1,417 flops).
+
+Per bank at the tree step (``4_1_cts.log``, slow corner)::
+
+    bank bank\[0\].ram/ram clock at 417.3 ps, 44.4 ps ahead of its interface registers; slew 118.0 ps at the tap's input, 33.3 ps at the macro pin, slow corner;
+      fed from clock_delay_bank_0_0_33394
+    bank bank\[1\].ram/ram clock at 410.5 ps, 50.9 ps ahead of its interface registers; slew 104.0 ps at the tap's input, 32.7 ps at the macro pin, slow corner;
+      fed from clock_delay_bank_0_0_33400
+    bank bank\[2\].ram/ram clock at 391.4 ps, 45.9 ps ahead of its interface registers; slew 64.7 ps at the tap's input, 33.3 ps at the macro pin, slow corner;
+      fed from clock_delay_bank_0_0_33402
+    bank bank\[3\].ram/ram clock at 358.5 ps, 74.2 ps ahead of its interface registers; slew 55.6 ps at the tap's input, 32.7 ps at the macro pin, slow corner;
+      fed from clknet_1_0_0_clock_trunk_3_regs
+    bank bank\[4\].ram/ram clock at 379.5 ps, 56.0 ps ahead of its interface registers; slew 23.4 ps at the tap's input, 33.3 ps at the macro pin, slow corner;
+      fed from clknet_1_1_1_clock_trunk_3_regs
+    bank bank\[5\].ram/ram clock at 363.6 ps, 66.4 ps ahead of its interface registers; slew 65.4 ps at the tap's input, 32.7 ps at the macro pin, slow corner;
+      fed from clknet_1_1_0_clock_trunk_3_regs
+    bank bank\[6\].ram/ram clock at 381.2 ps, 69.2 ps ahead of its interface registers; slew 100.0 ps at the tap's input, 33.3 ps at the macro pin, slow corner;
+      fed from clknet_1_1_0_clock_trunk_3_regs
+    bank bank\[7\].ram/ram clock at 377.2 ps, 74.0 ps ahead of its interface registers; slew 169.1 ps at the tap's input, 33.7 ps at the macro pin, slow corner;
+      fed from clknet_0_clock_trunk_3_regs
+
+Trials before this run (clone t11 of the same RTL, through the tree step and the global route; not committed as
+runs): with the feed buffer placed at the bank as well, so that the tree net's own buffer drove the wire to the
+bank, the banks led by 24.7 to 113.9 ps and the tree step added 1,521 delay buffers, since the long wires hung on
+high tree nets; the feed went back to the tree net's driver, as a ``BUFx12f`` that drives the wire (it was a
+``BUFx4f``), and the tap beside the gate became a ``BUFx4f``. Holding the tree builder's clustering at 10 sinks
+within 50 um gave 469 clusters and a level more; it was dropped.
