@@ -246,3 +246,12 @@ of routing tiles over capacity before the clock tree, and the global router's ov
      - as signoff_9
      - as signoff_9
      - 36.56 mW: banks 6.01, clock tree 12.05, registers 8.78
+   * - :doc:`release_9`
+     - 84,263 (sign-off's count)
+     - ``signoff run --release`` on signoff_9's build at commit cc85a36 (release 1.1): SIGNOFF PASS
+     - +13.45 at SS, sign-off
+     - 0
+     - +7.26 at FF, sign-off
+     - as signoff_9
+     - DRC pass
+     - 30 checks passed, rebuilt 7 of 7, goals 5 of 5, none open

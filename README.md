@@ -13,14 +13,15 @@ Status: **release 1.1.** Each SRAM bank's clock is now gated by its registered r
 from 54.20 to 36.56 mW at TT on the workload in the same outline, pins, clock and targets, with less cell area
 (12,513.7 against 12,825.0 µm²). Run signoff_9 (one `make signoff` from a clean clone, the ECO run a second time
 in the same clone; `runs/signoff_9.rst`) gave SIGNOFF OPEN with `rebuilt` its only open item, since this build's
-views are committed after it; the release run on that build with the views committed is release_9
-(`runs/release_9.rst`). The targets below are signoff_9's unless named; the banks' figures are estimates from
+views are committed after it; the release run on that build with the views committed, release_9, gave
+**SIGNOFF PASS** (`runs/release_9.rst`). The targets below are signoff_9's unless named; the banks' figures are estimates from
 their typical-only model.
 
 ## Release
 
-Release 1.1 is commit RELEASE11, signed by run signoff_9 and release run release_9 (verdict in
-`runs/release_9.rst`); its views (`views/`) are signoff_9's. Against release 1.0 (runs signoff_7 and signoff_8;
+Release 1.1 is commit cc85a36, signed by run signoff_9 and release run release_9, which gave **SIGNOFF PASS** on
+signoff_9's build at that commit (30 passed, rebuilt 7 of 7, goals 5 of 5, none open; `runs/release_9.rst`); its
+views (`views/`) are signoff_9's. Against release 1.0 (runs signoff_7 and signoff_8;
 `runs/power_1.rst`, `runs/power_2.rst`):
 
 | figure (sign-off) | release 1.0 | release 1.1 |
@@ -94,7 +95,7 @@ two taps would save about 8,000 cells but double the drain to 16,384 cycles, abo
 
 The test command is `make ci`. It runs the reference model's unit tests, the sign-off command's lock, design, bench,
 coverage and mutants checks, the flow through global placement with its placement gate, the floorplan check and its
-failure demonstration, and `signoff run --early` on the placed database. With an empty HOME it took 21.0 minutes on 6 threads at commit 8a72b8b (beside a running detailed route), 20.1 on 8 threads at cfa4c3b, 16.5 at a440ca2 and 14.8 at f08ee9e,
+failure demonstration, and `signoff run --early` on the placed database. With an empty HOME it took 19.4 minutes on 6 threads at commit ff33a79 (release 1.1), 21.0 at 8a72b8b (beside a running detailed route), 20.1 on 8 threads at cfa4c3b, 16.5 at a440ca2 and 14.8 at f08ee9e,
 and 18.0 minutes on 5 threads at 602460f.
 
 | Target | What it does |
