@@ -441,8 +441,23 @@ module che_ingress (
   // Results come only for a pending slot, and never meet a close by an accepted beat
   assert property (@(posedge clk) disable iff (rst) ~test_valid | (pending & ~(accept & (closes_q | last_q))))
     else $error("test result without a pending slot, or at a close");
-  assert property (@(posedge clk) disable iff (rst) ~s_axis_tready | s_axis_tvalid)
+`ifndef SYNTHESIS
+  // The port rules bind in functional operation only. A scan shift leaves every flop undefined and the neighbours'
+  // flops shift too, so the rules are out of force from the first cycle with scan_en high until the reset that
+  // follows the shift.
+  logic shift_seen;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shift_seen <= 1'b0;
+    end else if (scan_en) begin
+      shift_seen <= 1'b1;
+    end
+  end
+  wire ports_free = scan_en | shift_seen;
+
+  assert property (@(posedge clk) disable iff (rst | ports_free) ~s_axis_tready | s_axis_tvalid)
     else $error("s_axis_tvalid withdrawn before its beat was taken");
+`endif
   assert property (@(posedge clk) disable iff (rst) ~(close_valid & length_close))
     else $error("two closes in one cycle");
 

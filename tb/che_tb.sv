@@ -24,6 +24,7 @@ module che_tb;
   localparam int PERMIT_LEFT_SHORT = 112;
   localparam int PERMIT_LEFT_LONG = 57;
   localparam int PERMIT_OFFER_MARGIN = 64;
+  localparam int SHIFT_CYCLES = 200;
 
   typedef enum int {
     READY_ALWAYS,
@@ -95,6 +96,11 @@ module che_tb;
   int reset_bundle = 0;
   int reset_phase = 0;
   longint fold_reset_edge = -1;
+
+  // Scan shift ahead of the reset run, with every functional input at random
+  bit shift_test = 1'b0;
+  longint shift_start = -1;
+  int shift_left = 0;
 
   // Edge and reset tracking
   longint cycle = 0;
@@ -220,6 +226,7 @@ module che_tb;
       idle_noise = 1'b1;
     end else if (test_name == "reset") begin
       reset_test = 1'b1;
+      shift_test = 1'b1;
     end else if (test_name == "random") begin
       ready_mode = READY_RANDOM;
       random_gaps = 1'b1;
@@ -626,6 +633,7 @@ module che_tb;
     bit m_valid;
     logic [34:0] m_beat;
     bit input_taken;
+    bit shift_window;
 
     if (!finished) begin
       reset_sampled = core_rst_n;
@@ -644,13 +652,16 @@ module che_tb;
       quiet_window = low_edge >= 0 && cycle > low_edge && (high_edge < 0 || cycle < high_edge + RELEASE_EDGES);
       reset_window = low_edge >= 0 && cycle > low_edge && (high_edge < 0 || cycle <= high_edge + RELEASE_EDGES);
       driver_frozen = low_edge >= 0 && cycle > low_edge && high_edge < 0;
+
+      // From the start of the shift to the edge that samples the reset after it, the ports are undefined
+      shift_window = shift_start >= 0 && cycle > shift_start && !(low_edge > shift_start && cycle > low_edge);
       if (!m_axis_tready) begin
         last_ready_low = cycle;
         drain_stalled = 1'b1;
       end
 
       // Port rules
-      if (cycle > 0) begin
+      if (cycle > 0 && !shift_window) begin
         if (s_ready && previous_s_ready) begin
           fail("s_axis_tready high in two consecutive cycles");
         end
@@ -677,7 +688,7 @@ module che_tb;
       end
 
       // Access in the first cycle after reset
-      if (high_edge >= 0 && cycle == high_edge + RELEASE_EDGES) begin
+      if (high_edge >= 0 && cycle == high_edge + RELEASE_EDGES && !shift_window) begin
         if (!s_axis_tvalid || in_next != 0) begin
           abort("bench error: first beat not offered after reset");
         end
@@ -689,11 +700,11 @@ module che_tb;
       // Transfers
       // Edge 0 samples the first reset, so the ports at that edge still show the flops' power-up state.
       input_taken = 1'b0;
-      if (s_axis_tvalid && s_ready && !quiet_window && cycle > 0) begin
+      if (s_axis_tvalid && s_ready && !quiet_window && !shift_window && cycle > 0) begin
         take_input();
         input_taken = 1'b1;
       end
-      if (m_valid && m_axis_tready && !quiet_window && cycle > 0) begin
+      if (m_valid && m_axis_tready && !quiet_window && !shift_window && cycle > 0) begin
         take_output(m_beat);
       end
       if (closing_taken) begin
@@ -710,6 +721,10 @@ module che_tb;
         release_edge = cycle + (reset_phase == PULSE_RESET_POINT ? 1 : RESET_HOLD_CYCLES);
         reset_phase = reset_phase + 1;
         core_rst_n <= 1'b0;
+      end else if (shift_start >= 0 && shift_left == 0 && low_edge < shift_start && !scan_en) begin
+        $display("bench: reset after the scan shift at cycle %0d", cycle);
+        release_edge = cycle + RESET_HOLD_CYCLES;
+        core_rst_n <= 1'b0;
       end else if (cycle == release_edge) begin
         core_rst_n <= 1'b1;
       end
@@ -717,7 +732,23 @@ module che_tb;
       // Ingress driver
       // After every reset the first beat is offered at once, without its pre-gap, so that the access in the
       // first cycle after reset is checked in every run.
-      if (high_edge >= 0 && cycle == high_edge) begin
+      // The reset run shifts first, once the first reset has ended, with the functional inputs at random
+      if (shift_test && shift_start < 0 && high_edge >= 0 && cycle == high_edge) begin
+        $display("bench: scan shift of %0d cycles from cycle %0d", SHIFT_CYCLES, cycle);
+        shift_start = cycle;
+        shift_left = SHIFT_CYCLES;
+      end
+      if (shift_left > 0) begin
+        shift_left = shift_left - 1;
+        scan_en <= shift_left != 0;
+        scan_in <= 8'(random_word());
+        s_axis_tvalid <= shift_left != 0 && random_word() % 2 == 1;
+        s_axis_tdata <= {random_word(), random_word()};
+        s_axis_tuser <= 2'(random_word());
+        s_axis_tlast <= random_word() % 2 == 1;
+      end else if (shift_window) begin
+        idle();
+      end else if (high_edge >= 0 && cycle == high_edge) begin
         restart();
         offer(0);
       end else if (!driver_frozen) begin
@@ -761,7 +792,7 @@ module che_tb;
       end
 
       // Egress ready for the next cycle
-      m_axis_tready <= tail ? 1'b1 : next_ready();
+      m_axis_tready <= tail ? 1'b1 : shift_left > 0 ? random_word() % 2 == 1 : next_ready();
 
       // Watchdogs
       if (!finished && cycle - last_progress > IDLE_LIMIT) begin
