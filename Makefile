@@ -96,12 +96,13 @@ model-test:
 bench:
 	signoff run signoff/snowstorm_che.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
 
-ci: model-test bench port-assertion test-port-assertion place check-floorplan test-check-floorplan early
+ci: model-test bench port-assertion test-port-assertion permit-figures test-permit-figures place check-floorplan test-check-floorplan early
 
 # Sign-off: the flow to GDS, the signoff command, then the project's own checks of the targets it does not measure
 include flow/signoff.mk
 include flow/views.mk
 include tests/port_assertion/port_assertion.mk
+include tests/permit/permit.mk
 
 .PHONY: signoff
 

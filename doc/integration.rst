@@ -95,8 +95,12 @@ Reset
 ``core_rst_n`` is a synchronous reset, active low, with a budget of 450 ps. It is sampled by three flops in a row,
 and a single low sample resets the whole block. From the first cycle after the edge that samples it low,
 ``s_axis_tready`` and ``m_axis_tvalid`` are low, and they stay low until a few cycles after it is sampled high
-again. A beat that was in flight is lost in both directions, and nothing is resumed. The other egress outputs are
-defined only while ``m_axis_tvalid`` is high. The cycle table is in the Snowstorm-CHE interface specification,
+again. A beat that was in flight is lost in both directions, and nothing is resumed. ``core_rst_n`` is the reset of
+both streams: the front-end estimator is reset only together with the block, or it keeps an offered beat until
+that beat is taken. The ingress takes the beat on the bus at every edge at which ``s_axis_tready`` is high, which
+is correct for a master that drops ``s_axis_tvalid`` before the handshake only while the block is in reset. A
+front-end estimator reset alone in such a cycle would have its idle bus taken as a beat, for example as the
+last beat of a slot or as a row of the Wiener table. The cycle table is in the Snowstorm-CHE interface specification,
 section Reset. Each copy has its own reset pin, and a reset of one copy does not affect the others.
 
 Scan
@@ -124,7 +128,8 @@ usual. The functional views give ``scan_out`` no arc for that reason; its timing
 while ``core_clk`` is stopped or runs at the shift rate, since the functional views are written with ``scan_en``
 low and give it no arc. The paths from ``scan_en`` were closed within two functional cycles, so one shift cycle
 leaves ample margin. A shift leaves every flop undefined, so the SoC must reset the block after shift and before
-functional traffic.
+functional traffic. While ``scan_en`` is high, and until the reset that follows a shift, the functional inputs are
+free and the functional outputs are undefined.
 
 Power
 =====
@@ -256,6 +261,8 @@ The block's own sign-off covers what lies inside the macro. The SoC must check t
   mean clock arrival
 * hold at FF with the FF view
 * ``scan_en`` changed only while the clock is stopped or at the shift rate, and a reset after every shift
+* ``core_rst_n`` as the reset of both streams: the front-end estimator is reset only together with the block, or it
+  keeps an offered beat until that beat is taken
 * each copy's M9 straps fed at least at the 36 points per rail given above, with the drop of the SoC's own grid
   within its share
 * ``VDD`` and ``VSS`` connected by the LEF's pins, since the netlist has no supply ports

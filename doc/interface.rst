@@ -34,8 +34,13 @@ A beat transfers at a rising edge of ``core_clk`` at which both ``tvalid`` and `
 ingress follows the AXI4-Stream rules for a slave and the egress those for a master, so a beat offered on either
 port stays unchanged until it is taken. ``s_axis_tready`` is registered and is never high in two cycles running.
 The ingress decides it from the beat on offer, so ``s_axis_tready`` rises one cycle after ``s_axis_tvalid`` at the
-earliest, and a beat that a hold rule makes wait is offered but not taken. ``m_axis_tdata``, ``m_axis_tuser`` and
-``m_axis_tlast`` are zero whenever ``m_axis_tvalid`` is low.
+earliest, and a beat that a hold rule makes wait is offered but not taken. The ingress takes the beat on the bus
+at every edge at which ``s_axis_tready`` is high, so it relies on the master keeping an offered beat until it is
+taken (Snowstorm-CHE integration notes, section Reset). ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast``
+are zero whenever ``m_axis_tvalid`` is low.
+
+These rules bind in functional operation. During a scan shift and until the reset after it they do not, as the
+Snowstorm-CHE integration notes, section Scan, state.
 
 Ingress packets
 ===============
@@ -115,7 +120,8 @@ packet. In a beat that has both ``tuser`` bits set, bit 1 wins.
      - accepted and dropped
    * - slot, beats 1 to 255
      - ``tuser[1]`` high
-     - the slot is malformed, and the beat is the header of a configuration packet
+     - the slot is malformed, and the beat is the header of a configuration packet. The open bundle closes with
+       close reason 3.
    * - slot, beats 1 to 255
      - ``tuser`` 2'b01
      - the slot is malformed, and the beat is beat 0 of a new slot (with ``tlast`` that slot is malformed too)
@@ -140,8 +146,8 @@ packet. In a beat that has both ``tuser`` bits set, bit 1 wins.
 
 ``tuser`` is not read inside a configuration packet, so every beat up to its ``tlast`` belongs to it. A malformed
 slot is dropped, its bank is freed, and the open bundle closes with close reason 3 if it has a complete slot. A
-configuration header closes the open bundle with close reason 2 if it has a complete slot, whether or not the
-packet turns out valid. A dropped packet leaves the whole old configuration in force.
+configuration header outside a slot closes the open bundle with close reason 2 if it has a complete slot, whether
+or not the packet turns out valid. A dropped packet leaves the whole old configuration in force.
 
 Egress packets
 ==============
@@ -208,8 +214,8 @@ specification, section First estimate latency, and its threshold at the ports is
 
    * - Beat
      - Waits until
-   * - the first beat of a slot
-     - the slot's bank is free, that is, the last read of the drain of the bundle that holds it has been issued
+   * - the first beat of a slot, without ``tlast``
+     - the slot's bank is free, that is, the last read of the drain of the bundle that holds it has been issued (its figure at the ports is in Close permit)
    * - the beat after the last beat of slot L − 1 (the L-th slot) of the open bundle
      - that slot's test result is known
    * - a configuration header, when the open bundle has a complete slot
@@ -226,25 +232,53 @@ Apart from these rules and the one-beat-in-two rate, the ingress is ready.
 Close permit
 ------------
 
-The close permit holds when no continuity test is pending, no closed bundle waits for its drain to start, and the
-drain in progress has at most 100 cycles of read issue left. A read takes one address from every bank of the
-bundle and gives two estimates. The combiner issues one read every two cycles for a bundle of one to four slots
-and one every four cycles for five to eight slots, so the permit rises once at most 50 or 25 reads are left.
+The close permit holds when no continuity test is pending (the test of every completed slot, slot 0 included,
+is pending until its result), no closed bundle waits for its drain to start, and the drain in progress has at most
+100 cycles of read issue left. A read takes one address from every bank of the bundle and gives two estimates.
+For a bundle of n slots the combiner issues one read every 2·g cycles, where g = ⌈n / COMBINE_TAPS⌉ is the number
+of tap groups, so the permit rises once at most ⌊100 / 2g⌋ reads are left.
 
-At the ports this is seen against the drain's estimates on the egress. The table holds when ``m_axis_tvalid`` was
-low in the cycle before the drain's first estimate and ``m_axis_tready`` has been high since. A beat that waits
-for the close permit alone is taken at the rising edge after which exactly this number of the drain's estimates
-are still to be sent, and no beat that waits for the permit is taken while more are left. The number is the
-estimates of the reads not yet issued plus those in the pipeline between the banks and the port.
+At the ports this is seen against the drain's estimates on the egress. The figures below hold when
+``m_axis_tvalid`` was low in the cycle before the drain's first estimate and ``m_axis_tready`` has been high since.
+A beat that waits for the close permit alone is taken at the rising edge after which exactly the permit figure of
+the drain's estimates are still to be sent, and no beat that waits for the permit is taken while more are left.
+The figure is the estimates of the reads not yet issued plus those between the banks and the port. In the same
+way, the first beat of a slot that waits for a held bank (see Hold rules) is taken at the edge after which exactly
+the bank figure of the holding bundle's estimates are still to be sent.
 
-==================  ===========================  =========================
-Bundle drained      Reads left at the permit     Estimates left at the ports
-==================  ===========================  =========================
-1 to 4 slots        50                           112
-5 to 7 slots        25                           57
-==================  ===========================  =========================
+======================  =============  ========================  ===============  =============
+Tap groups g            Cycles a read  Reads left at the permit  Permit figure    Bank figure
+======================  =============  ========================  ===============  =============
+1                       2              50                        112              11
+2                       4              25                        57               7
+3                       6              16                        38               5
+4                       8              12                        29               5
+======================  =============  ========================  ===============  =============
 
-An 8-slot bundle holds every bank, so no beat can wait for the close permit during its drain.
+The tap groups of each bundle size follow from COMBINE_TAPS, and a dash marks a size at which no beat can wait
+for that rule:
+
+=============  =====================================  ==========================================
+COMBINE_TAPS   Permit figure, n = 1 to 7              Bank figure, holding bundle of n = 6 to 8
+=============  =====================================  ==========================================
+2              112, 112, 57, 57, 38, 38, 29           5, 5, 5
+3              112, 112, 112, 57, 57, 57, 38          7, 5, 5
+4 (planned)    112, 112, 112, 112, 57, 57, 57         7, 7, 7
+5              112, 112, 112, 112, 112, 57, 57        7, 7, 7
+6              112, 112, 112, 112, 112, 112, 57       11, 7, 7
+=============  =====================================  ==========================================
+
+An 8-slot bundle holds every bank, so no beat can wait for the close permit during its drain. A slot start can
+wait for a held bank only when the holding bundle has 6 to 8 slots. Before that bundle's permit rises, at most two
+new slots can take a bank (one that completes while the open bundle has no complete slot, and one whose 256th beat
+waits for the permit), and the third can start only once the permit holds, with at most 100 cycles of reads
+left. A later slot cannot start before the last read, so the slot that wraps onto the holding bundle's first bank
+must be at most the third new one. For a 6-slot bundle this takes slots sent back to back, with the wrapping
+slot's first beat offered as soon as the previous slot's 256th beat is taken. A malformed slot and a one-beat slot
+with ``tlast`` do not move the ring.
+
+The figures come from ``make permit-figures``, which runs the RTL at every accepted COMBINE_TAPS and compares the
+measured table with ``tests/permit/expected.txt``.
 
 Where requests meet
 ===================
@@ -264,14 +298,16 @@ Where requests meet
    * - configuration header against a closed bundle waiting for its drain or fold
      - The header waits for the close permit.
    * - configuration header against an open bundle
-     - The header closes the bundle with reason 2 if it has a complete slot. That bundle is combined with the
-       old table.
+     - A header outside a slot closes the bundle with reason 2 if it has a complete slot (reason 3 inside a slot,
+       see Framing). That bundle is combined with the old table.
    * - commit beat against a fold in progress
      - The commit waits until the fold has finished, so the fold reads only the old table.
    * - staging writes against the fold's reads of the active table
      - They use separate copies, so the order is free.
    * - slot start against a bank still held (ring wrap)
-     - The slot's first beat waits until the holding bundle's last read has been issued.
+     - The slot's first beat waits until the holding bundle's last read has been issued. A first beat with
+       ``tlast`` is a malformed one-beat slot, which writes no bank and does not move the ring, so it does not
+       wait for the bank. If it closes the open bundle, it still waits for the close permit.
    * - next slot against the test of the L-th slot
      - The next beat waits for the result. A failed L-th slot becomes slot 0 and the next slot is correlated
        against it.

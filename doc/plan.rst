@@ -107,7 +107,8 @@ A bundle is a run of complete slots that passed the continuity test, at most L l
 bundle length (2, 4 or 8). Slot 0 of a bundle always passes. When slot s ≥ 1 of the open bundle completes, its
 test result decides what happens. If the slot passes, it joins the bundle with its phase increment Δ_s, and the
 bundle closes when it holds L slots. If it fails, the bundle closes with its s earlier slots, and the failed slot
-becomes slot 0 of a new open bundle.
+becomes slot 0 of a new open bundle. Every completed slot, slot 0 included, is tested, and its test is pending
+from its last beat until its result, at most 32 cycles later.
 
 A bundle also closes when a configuration packet arrives and when a slot is malformed (see Special cases). Closed
 bundles are drained in the order in which they closed. A bundle of n slots (1 ≤ n ≤ 8) uses the leading n × n block
@@ -139,7 +140,7 @@ Phase increment
 
 Δ_s is the angle of C from a 16-stage CORDIC in vectoring mode. Δ_s is 0 when C is exactly 0. Otherwise the inputs
 are shifted right by ``shc = max(0, bitlen(|Cr| | |Ci|) − 20)`` to X0 and Y0 in [−2^20, 2^20). A negative X0 is
-folded by negating both inputs and starting the angle at half a turn (z = 2^19), else z starts at 0. Stage i
+folded by negating X0 and Y0 and starting the angle at half a turn (z = 2^19), else z starts at 0. Stage i
 (0 to 15) updates X, Y and z together from their old values:
 
 - Y ≥ 0: X ← X + (Y >> i), Y ← Y − (X >> i), z ← z + A[i]
@@ -305,7 +306,9 @@ Each bank holds one slot, the 64-bit beat a at address a unchanged. Slot s of a 
 is written to bank (b + s) mod 8, and the next bundle starts at the bank after the last one used. A slot that fails
 its test stays in its bank, which becomes the base of the new bundle. A dropped slot's bank is freed and taken by
 the next slot. A bank is held from its slot's first beat until the last read of its bundle's drain, and the first
-beat of a slot waits while its bank is held. So a bundle of eight slots holds the ingress for its whole drain.
+beat of a slot waits while its bank is held unless the beat has ``tlast``. Such a beat is a malformed one-beat
+slot, which writes no bank and does not move the ring. So a bundle of eight slots holds every other slot start for
+its whole drain.
 
 Each bank has three requesters, and by construction they never meet on one bank in one cycle. The ingress writer
 writes the bank of the arriving slot, which nothing else holds. The correlator reads the bank of the previous slot
@@ -426,8 +429,9 @@ Configuration packets
 
 A configuration packet (17 beats) sets the bundle length, the threshold and the Wiener table. It is staged and
 committed only at the accepted last beat of a valid packet. A packet of the wrong length or with an invalid length
-field is dropped whole and the old configuration stays in full. The header closes the open bundle with close reason
-2 if that bundle has a complete slot, valid packet or not. A committed configuration applies to bundles whose
+field is dropped whole and the old configuration stays in full. A header outside a slot closes the open bundle with
+close reason 2 if that bundle has a complete slot, valid packet or not. A header inside a slot makes that slot
+malformed, and the open bundle closes with close reason 3 (see Framing errors). A committed configuration applies to bundles whose
 slot 0 arrives after it.
 
 Two hold rules keep the old table under every bundle that closed before the packet. The header waits for the close
@@ -482,20 +486,20 @@ port drive and load           ``BUFx2_ASAP7_75t_R`` driver, 5 fF load
 These give the margins of the paths that cross the boundary or meet a macro. Clock insertion delay,
 clock-to-output and setup times of the flops come out of these budgets.
 
-================================  ===========  =============================================================
-Path                              Budget       Derivation
-================================  ===========  =============================================================
-flop to flop                      877 ps       904.22 − 27, before 5% derating
-input port to first flop          517 ps       904.22 − 360 − 27
-reset pin to first stage          427 ps       904.22 − 450 − 27
-last flop to output port          477 ps       904.22 − 400 − 27
-interface flop to SRAM input      777 ps       904.22 − 50 early tap − 50 macro setup − 27
-SRAM output to capture flop       709 ps       904.22 + 50 early tap − 218 macro read delay − 27
-SRAM input hold at FF             +18 ps       50 early tap + 26 flop clock-to-output − 50 hold − 8, before
-                                               on-chip variation of the two unshared branches (timed at FF in
-                                               every sign-off run)
-request flop to bank gate enable  about 720 ps 904.22 − 50 early tap − 70 gate delay (SS) − 40 gate setup − 27
-================================  ===========  =============================================================
+================================  =============  =============================================================
+Path                              Budget         Derivation
+================================  =============  =============================================================
+flop to flop                      877 ps         904.22 − 27, before 5% derating
+input port to first flop          517 ps         904.22 − 360 − 27
+reset pin to first stage          427 ps         904.22 − 450 − 27
+last flop to output port          477 ps         904.22 − 400 − 27
+interface flop to SRAM input      777 ps         904.22 − 50 early tap − 50 macro setup − 27
+SRAM output to capture flop       709 ps         904.22 + 50 early tap − 218 macro read delay − 27
+SRAM input hold at FF             +18 ps         50 early tap + 26 flop clock-to-output − 50 hold − 8, before
+                                                 on-chip variation of the two unshared branches (timed at FF in
+                                                 every sign-off run)
+request flop to bank gate enable  about 720 ps   904.22 − 50 early tap − 70 gate delay (SS) − 40 gate setup − 27
+================================  =============  =============================================================
 
 Every port has its flop next to the pin, so the port paths are short. The SRAM figures rest on the kit's
 abstract macro model, which has one timing corner, and are estimates.

@@ -1,5 +1,5 @@
 Clock tree 2: the frozen RTL through global route
-================================================
+=================================================
 
 The frozen RTL (commit c544079) went through ``make place``, ``make cts`` and ``make grt`` with the flow of
 commit 8939809 on 8 threads: scan stitching after global placement, the trunk, the branch balancing and the

@@ -1,5 +1,5 @@
 Run eco_5: the timing ECO of commit ccbafc7 on the routed database of signoff_4
-==============================================================================
+===============================================================================
 
 The ECO stage alone (``make eco NUM_CORES=8``) ran again in the clone of run signoff_4, checked out at commit
 ccbafc7, on signoff_4's filled database, which is unchanged. Only ``flow/eco_timing.tcl`` differs: the clock slew

@@ -1,5 +1,5 @@
 Run power_1: where release 1.0 draws its power
-=============================================
+==============================================
 
 Release 1.0's power, measured by sign-off's power check in run signoff_8 (release 1.0 rebuilt from a clean clone;
 every figure equal to signoff_7's) and split by ``make power-table`` (``scripts/classify_cells.tcl`` classifies

@@ -1,5 +1,5 @@
 Run power_2: where release 1.1 draws its power
-=============================================
+==============================================
 
 Release 1.1's power, from sign-off's power check in run signoff_9, split by ``make power-table RUN=signoff_9`` as
 in ``runs/power_1.rst`` (release 1.0). Every figure that includes the banks is an estimate from their

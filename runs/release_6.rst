@@ -1,5 +1,5 @@
 Release run release_6: SIGNOFF PASS on the build of run signoff_6
-================================================================
+=================================================================
 
 ``signoff run signoff/snowstorm_che.toml --release -j 7`` ran in the checkout of runs signoff_5 and signoff_6, brought
 to commit d969ba1 (signoff_6's LEF and Liberty committed under ``views/``, no pending row), on signoff_6's build,

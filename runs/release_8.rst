@@ -1,5 +1,5 @@
 Release run release_8: SIGNOFF PASS for release 1.0.1
-====================================================
+=====================================================
 
 ``signoff run signoff/snowstorm_che.toml --release --out /var/cache/snowstorm/release_8 -j 6`` ran in the clone of
 run signoff_8, brought to commit 8d2c81a (release 1.0.1: the four hand-off SDC files committed under ``views/`` and

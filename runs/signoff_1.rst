@@ -1,5 +1,5 @@
 Run signoff_1: ``make signoff`` from a clean clone, with the timing ECO
-=====================================================================
+=======================================================================
 
 What ran
 --------

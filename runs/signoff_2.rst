@@ -1,5 +1,5 @@
 Run signoff_2: the new clock tree through detailed route (stopped in the ECO)
-============================================================================
+=============================================================================
 
 ``make signoff NUM_CORES=8`` ran in a clean clone of commit 2e4e9a4, beside the locked limits, with the bench
 changes of commit fa5bc98 pulled in before its sign-off step. It stopped in the timing ECO, so there is no

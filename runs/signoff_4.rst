@@ -1,5 +1,5 @@
 Run signoff_4: DRC and slew closed, hold missed at FF
-====================================================
+=====================================================
 
 ``make signoff NUM_CORES=8`` ran in a clean clone of commit 80010c5, beside the locked limits: the stitch that ends
 each chain on a flop that the reset clears, and the ECO that watches every clock pin (commit af486ac). The verdict

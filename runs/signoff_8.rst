@@ -1,5 +1,5 @@
 Run signoff_8: release 1.0 rebuilt from a clean clone, and the hand-off SDC
-=========================================================================
+===========================================================================
 
 The machine held no build, so release 1.0's database was built again from a clean clone of commit 0ca1cfc (flow
 inputs equal to release 1.0's commit d969ba1), beside the locked limits, with ``make gds NUM_CORES=8`` (synthesis

@@ -11,7 +11,7 @@ PORT_ASSERTION_RTL = $(shell jq -r '.files[]' design.json)
 define port_assertion_run
 	@rm -rf $(1) && mkdir -p $(1)
 	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --x-initial unique \
-	  --Mdir $(1)/obj -j 4 --top-module port_assertion_tb -o tb $(PORT_ASSERTION_DIR)/models.sv $(2) \
+	  --Mdir $(1)/obj -j 4 --top-module port_assertion_tb -o tb tests/models/fakeram_256x64.sv tests/models/ICGx1_ASAP7_75t_R.sv $(2) \
 	  $(PORT_ASSERTION_DIR)/port_assertion_tb.sv > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
 	@for test_case in functional shift shift_reset; do \
 	  $(1)/obj/tb +case=$$test_case > $(1)/$$test_case.log 2>&1; echo "exit $$?" >> $(1)/$$test_case.log; \
