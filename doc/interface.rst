@@ -278,7 +278,7 @@ slot's first beat offered as soon as the previous slot's 256th beat is taken. A 
 with ``tlast`` do not move the ring.
 
 The figures come from ``make permit-figures``, which runs the RTL at every accepted COMBINE_TAPS and compares the
-measured table with ``tests/permit/expected.txt``.
+measured table with ``tests/cases/permit_figures.txt``.
 
 Where requests meet
 ===================

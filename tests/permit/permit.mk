@@ -6,7 +6,7 @@ PERMIT_GOAL := $(.DEFAULT_GOAL)
 PERMIT_DIR := tests/permit
 PERMIT_BUILD := build/permit
 PERMIT_TAPS := 2 3 4 5 6
-PERMIT_EXPECTED ?= $(PERMIT_DIR)/expected.txt
+PERMIT_EXPECTED ?= tests/cases/permit_figures.txt
 PERMIT_RUN_SECONDS := 120
 
 PERMIT_SOURCES := tests/models/fakeram_256x64.sv tests/models/ICGx1_ASAP7_75t_R.sv $(wildcard rtl/*.sv) \
