@@ -9,13 +9,28 @@ ports and eight 256 × 64 SRAM macros, implemented with OpenROAD-flow-scripts.
 
 ![Routed layout after the timing ECO, run signoff_9 (release 1.1)](doc/img/layout_routed.png)
 
-Status: **release 1.1.** Each SRAM bank's clock is now gated by its registered request, which takes the block
-from 54.20 to 36.56 mW at TT on the workload in the same outline, pins, clock and targets, with less cell area
-(12,513.7 against 12,825.0 µm²). Run signoff_9 (one `make signoff` from a clean clone, the ECO run a second time
-in the same clone; `runs/signoff_9.rst`) gave SIGNOFF OPEN with `rebuilt` its only open item, since this build's
-views are committed after it; the release run on that build with the views committed, release_9, gave
-**SIGNOFF PASS** (`runs/release_9.rst`). The targets below are signoff_9's unless named; the banks' figures are estimates from
-their typical-only model.
+Status: **release 1.1**, with later commits on main that change no synthesized logic. Each SRAM bank's clock is
+gated by its registered request, which takes the block from 54.20 to 36.56 mW at TT on the workload in the same
+outline, pins, clock and targets, with less cell area (12,513.7 against 12,825.0 µm²). Run signoff_9 (one
+`make signoff` from a clean clone, the ECO run a second time in the same clone; `runs/signoff_9.rst`) gave SIGNOFF
+OPEN with `rebuilt` its only open item, since this build's views are committed after it; the release run on that
+build with the views committed, release_9, gave **SIGNOFF PASS** (`runs/release_9.rst`). The targets below are
+signoff_9's unless named; the banks' figures are estimates from their typical-only model.
+
+Since release 1.1, main has three changes, none of them in the synthesized logic:
+
+- The ingress port assertion (`s_axis_tvalid` withdrawn before its beat was taken) is quiet from the first cycle
+  of a scan shift until the reset after it, and checks functional traffic after every reset as before. The
+  testbench's reset run now begins with a 200-cycle shift with every functional input at random. Synthesis of
+  commit 43ec06f gave a netlist equal to release 1.1's apart from the source paths in its attributes.
+- The interface specification, the specification and the integration notes are corrected (bank hold of a one-beat
+  slot, close reason of a header inside a slot, CORDIC fold, pending tests of slot 0, egress outputs while
+  `m_axis_tvalid` is low, functional ports during scan shift, the reset of both streams), and the close permit
+  now has its figures for every accepted COMBINE_TAPS, with the new bank hold figure.
+- Two checks in CI: `make port-assertion` and `make permit-figures`, each with a test that shows it failing.
+
+Sign-off of main after these changes (run signoff_10, a `make signoff` from a clean clone of 43ec06f) has not
+finished; until it has, release 1.1 is the signed-off state.
 
 ## Release
 
@@ -94,8 +109,8 @@ two taps would save about 8,000 cells but double the drain to 16,384 cycles, abo
 ## Use
 
 The test command is `make ci`. It runs the reference model's unit tests, the sign-off command's lock, design, bench,
-coverage and mutants checks, the flow through global placement with its placement gate, the floorplan check and its
-failure demonstration, and `signoff run --early` on the placed database. With an empty HOME it took 19.4 minutes on 6 threads at commit ff33a79 (release 1.1), 21.0 at 8a72b8b (beside a running detailed route), 20.1 on 8 threads at cfa4c3b, 16.5 at a440ca2 and 14.8 at f08ee9e,
+coverage and mutants checks, the port assertion and permit figure checks with their failure tests, the flow through global placement with its placement gate, the floorplan check and its
+failure demonstration, and `signoff run --early` on the placed database. With an empty HOME it took 35.2 minutes on 6 threads at commit 107f29f, beside a running detailed route on 8 threads, on this session's machine, whose detailed route also ran at about half the speed of earlier ones; 19.4 minutes at commit ff33a79 (release 1.1), 21.0 at 8a72b8b (beside a running detailed route), 20.1 on 8 threads at cfa4c3b, 16.5 at a440ca2 and 14.8 at f08ee9e,
 and 18.0 minutes on 5 threads at 602460f.
 
 | Target | What it does |
@@ -103,6 +118,8 @@ and 18.0 minutes on 5 threads at 602460f.
 | `make ci` | everything above |
 | `make model-test` | the reference model's unit tests, including a byte-for-byte regeneration of `tests/cases` |
 | `make bench` | lock, design, bench, coverage and mutants in `signoff` |
+| `make port-assertion`, `make test-port-assertion` | the ingress port assertion in functional operation, through a scan shift and after the reset that follows it, on the RTL; and the check's failure on two mutants of the assertion's enable |
+| `make permit-figures`, `make test-permit-figures` | the close permit and bank hold figures at the ports for COMBINE_TAPS 2 to 6, against `tests/cases/permit_figures.txt`; and the comparison's failure on a changed value |
 | `make synth`, `make floorplan`, `make place` | the flow in `build/flow`, through global placement and its gate |
 | `make check-floorplan`, `make test-check-floorplan` | the floorplan and scan check, and its failure on a bad floorplan |
 | `make early` | `signoff run --early` on the global placement |
@@ -137,7 +154,8 @@ The block is one flat level, so there is no hierarchy, no budget split between l
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact Python reference model, its unit tests and the vector generator |
-| `tests/cases/` | generated bench vectors and the floorplan check's bad input |
+| `tests/cases/` | generated bench vectors, the floorplan check's bad input and the expected permit figures |
+| `tests/port_assertion/`, `tests/permit/` | testbenches of the port assertion and the permit figures; `tests/models/` holds their models of the clock gate and the bank macro |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS settings and Tcl hooks: outline, scan, floorplan, pins, power grid, checks; `flow/trials/` holds trial scripts that the flow does not run (run eco_7) |
 | `scripts/` | the project's own checks: floorplan, congestion, scan shift, four-state run, SLVT share, views |
