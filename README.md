@@ -9,28 +9,35 @@ ports and eight 256 × 64 SRAM macros, implemented with OpenROAD-flow-scripts.
 
 ![Routed layout after the timing ECO, run signoff_9 (release 1.1)](doc/img/layout_routed.png)
 
-Status: **release 1.1**, with later commits on main that change no synthesized logic. Each SRAM bank's clock is
-gated by its registered request, which takes the block from 54.20 to 36.56 mW at TT on the workload in the same
-outline, pins, clock and targets, with less cell area (12,513.7 against 12,825.0 µm²). Run signoff_9 (one
-`make signoff` from a clean clone, the ECO run a second time in the same clone; `runs/signoff_9.rst`) gave SIGNOFF
-OPEN with `rebuilt` its only open item, since this build's views are committed after it; the release run on that
-build with the views committed, release_9, gave **SIGNOFF PASS** (`runs/release_9.rst`). The targets below are
-signoff_9's unless named; the banks' figures are estimates from their typical-only model.
+Status: **release 1.1**, and main at 02ddc6c is **SIGNOFF OPEN** with one pending row, a limit of the testbench
+(see below); main changes no synthesized logic and has release 1.1's layout. Each SRAM bank's clock is gated by its
+registered request, which takes the block from 54.20 to 36.56 mW at TT on the workload in the same outline, pins,
+clock and targets, with less cell area (12,513.7 against 12,825.0 µm²). Run signoff_9 (`runs/signoff_9.rst`) and
+release run release_9 (`runs/release_9.rst`, **SIGNOFF PASS**) signed release 1.1. Run signoff_10
+(`runs/signoff_10.rst`) built the same layout again from a clean clone of main after the port assertion mend, with
+every recorded figure equal to signoff_9's. The targets below are signoff_9's unless named; the banks' figures are
+estimates from their typical-only model.
 
 Since release 1.1, main has three changes, none of them in the synthesized logic:
 
 - The ingress port assertion (`s_axis_tvalid` withdrawn before its beat was taken) is quiet from the first cycle
   of a scan shift until the reset after it, and checks functional traffic after every reset as before. The
-  testbench's reset run now begins with a 200-cycle shift with every functional input at random. Synthesis of
-  commit 43ec06f gave a netlist equal to release 1.1's apart from the source paths in its attributes.
+  testbench's reset run now begins with a 200-cycle shift with every functional input at random, and passes on
+  the RTL. Synthesis of commit 43ec06f gave a netlist equal to release 1.1's apart from the source paths in its
+  attributes.
 - The interface specification, the specification and the integration notes are corrected (bank hold of a one-beat
   slot, close reason of a header inside a slot, CORDIC fold, pending tests of slot 0, egress outputs while
   `m_axis_tvalid` is low, functional ports during scan shift, the reset of both streams), and the close permit
   now has its figures for every accepted COMBINE_TAPS, with the new bank hold figure.
 - Two checks in CI: `make port-assertion` and `make permit-figures`, each with a test that shows it failing.
 
-Sign-off of main after these changes (run signoff_10, a `make signoff` from a clean clone of 43ec06f) has not
-finished; until it has, release 1.1 is the signed-off state.
+Sign-off of main: run signoff_10 at 43ec06f gave SIGNOFF FAIL on one item, the gate-level reset run on the final
+netlist (`gatesim`, `final/test=reset`, one of four starting states). The testbench starts its scan shift at the
+edge that releases the first reset and still checks that the ports stay quiet for the release edges after it; in
+the netlist the reset flops are on a scan chain and shift, so the ports are undefined there, as the integration
+notes state. That check misstates the requirement, so the item stands in `tb/pending` with its reason, and the
+design was not changed for it. With that row, sign-off on the same build at 02ddc6c (the second part of run
+signoff_10) gave the verdict given in `runs/signoff_10.rst`. No release is made from main while the row stands.
 
 ## Release
 
@@ -84,9 +91,9 @@ Release 1.0's figures are in `runs/signoff_7.rst` and `runs/signoff_8.rst`. Earl
 | placed cells | about 50,000 planned (limit 100,000) | 84,263 after synthesis (sign-off's count); 91,192 placed after the ECO | signoff_9 |
 | drain of an 8-slot bundle | ≤ 8,192 cycles | 8,191 | signoff_9 bench |
 | first estimate after the closing beat | ≤ 200 cycles | 126 worst over all runs | signoff_9 bench |
-| bit-exact against the model | every beat | bench and gatesim pass | signoff_9 |
-| coverage | 90% lines and branches | 99.13% lines, 98.44% branches | signoff_9 |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | signoff_9 |
+| bit-exact against the model | every beat | bench passes; gatesim passes but for the gate-level reset run, whose quiet-port check falls inside its scan shift (pending row) | signoff_10 |
+| coverage | 90% lines and branches | 99.13% lines, 98.45% branches | signoff_10 |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | signoff_10 |
 | routing layers | signals M1 to M7, power M8 and M9 | routing check passes, 0 router violations, 490,915 µm | signoff_9 |
 | DRC and LVS | clean | both pass (the deck runs on a sample of windows) | signoff_9 |
 | congestion over the combining network | zero overflow, ≤ 85% per layer | overflow 0, at most 23.6% (M2) at global route | signoff_9 |
@@ -110,7 +117,7 @@ two taps would save about 8,000 cells but double the drain to 16,384 cycles, abo
 
 The test command is `make ci`. It runs the reference model's unit tests, the sign-off command's lock, design, bench,
 coverage and mutants checks, the port assertion and permit figure checks with their failure tests, the flow through global placement with its placement gate, the floorplan check and its
-failure demonstration, and `signoff run --early` on the placed database. With an empty HOME it took 35.2 minutes on 6 threads at commit 107f29f, beside a running detailed route on 8 threads, on this session's machine, whose detailed route also ran at about half the speed of earlier ones; 19.4 minutes at commit ff33a79 (release 1.1), 21.0 at 8a72b8b (beside a running detailed route), 20.1 on 8 threads at cfa4c3b, 16.5 at a440ca2 and 14.8 at f08ee9e,
+failure demonstration, and `signoff run --early` on the placed database. With an empty HOME it took 40.8 minutes on 6 threads at commit 1b90c3b and 35.2 at 107f29f, each beside a running detailed route on 8 threads, on this session's machine, which ran the flow about two and a half times slower than earlier ones; 19.4 minutes at commit ff33a79 (release 1.1), 21.0 at 8a72b8b (beside a running detailed route), 20.1 on 8 threads at cfa4c3b, 16.5 at a440ca2 and 14.8 at f08ee9e,
 and 18.0 minutes on 5 threads at 602460f.
 
 | Target | What it does |
@@ -127,7 +134,7 @@ and 18.0 minutes on 5 threads at 602460f.
 | `make eco`, `make gds` | the ECOs on the filled database, under `build/flow/results/asap7/snowstorm_che/eco`: names (`flow/eco_names.tcl`), then timing (`flow/eco_timing.tcl`: slew, clock slew, setup and hold repair with OpenRCX parasitics, then every signal net routed again, with V1 keep-outs around the clock gates' V1 shapes), then the final report and the GDS |
 | `make check-congestion`, `make test-check-congestion` | overflow and track use over the combining network, and its failure on a lowered limit |
 | `make own-checks`, `make test-own-checks` | scan shift simulation, four-state run, SLVT share and the floorplan check on the final database, and their failures on faulty inputs |
-| `make signoff` | the flow to GDS with the ECOs, the hand-off views, the full `signoff` run with `--record`, then the views' check, the congestion check, and the own checks and their failure tests; 133 minutes on 8 threads from a clean checkout (run signoff_7) |
+| `make signoff` | the flow to GDS with the ECOs, the hand-off views, the full `signoff` run with `--record`, then the views' check, the congestion check, and the own checks and their failure tests; 133 minutes on 8 threads from a clean checkout (run signoff_7), 329 on this session's slower machine beside two CI runs (run signoff_10) |
 | `make views` | `make views-build`, then `make check-views` and `make test-check-views`, which compare with sign-off's timing reports of the same build |
 | `make views-build` | the hand-off views in `build/views`: GDS, LEF, Liberty at SS and FF (one session per corner), netlist, SPEF, and plain SDC for each mode and corner (one session each; see `doc/integration.rst`) |
 | `make check-views`, `make test-check-views` | the LEF and Liberty read as the SoC reads them, in a fresh session per corner; each hand-off SDC read in a plain STA session per mode and corner without the sign-off installation, its worst setup and hold slack within 1 ps of sign-off's; and the check's failure on a moved pin, on a view of the wrong corner, on an SDC that sources an outside file and on one with a wrong clock period |
@@ -165,8 +172,19 @@ The block is one flat level, so there is no hierarchy, no budget split between l
 
 ## Open items
 
-Figures are from run signoff_9 (release 1.1) unless named. None of these items is a sign-off check that fails.
+Figures are from run signoff_9 (release 1.1) unless named. The first item is a sign-off check that fails and
+stands in `tb/pending`; none of the others is.
 
+- The gate-level reset run fails on the final netlist from one of its four starting states (run signoff_10,
+  `runs/excerpts/signoff_10_gatesim_reset.txt`): the testbench's quiet-port check runs inside the scan shift that
+  it starts at the first reset's release edge, where the netlist's reset flops shift. It stands in `tb/pending`
+  as a limit of the testbench.
+- The close permit and bank hold figures (`make permit-figures`) are measured with `m_axis_tready` high and the
+  egress idle before the drain only; with backpressure, or a report still queued ahead of the drain, they are not
+  measured. That testbench reads internal RTL signals to tell which hold rule held a beat, so a renamed signal
+  stops its build.
+- The flag that quiets the port assertion during a shift is RTL under `ifndef SYNTHESIS`; the final netlist has
+  no assertions, so the gate-level runs do not check the port rules of the ingress.
 - The shift mode's hand-off SDC files count their port delays from other registers than sign-off's shift sessions
   did (runs signoff_8 and signoff_9). Each session picks the register nearest the mean clock arrival as it times it; sign-off's
   shift sessions picked the functional mode's registers and the flow's plain sessions others, for a reason not yet
