@@ -257,7 +257,7 @@ of routing tiles over capacity before the clock tree, and the global router's ov
      - 30 checks passed, rebuilt 7 of 7, goals 5 of 5, none open
    * - :doc:`signoff_10`
      - 84,263 (sign-off's count)
-     - release 1.1's layout built again after the port assertion mend (commit 43ec06f): ``make signoff`` from a clean clone; SIGNOFF FAIL (gatesim, final reset run, a testbench limit), then sign-off at 02ddc6c with it pending
+     - release 1.1's layout built again after the port assertion mend (commit 43ec06f): ``make signoff`` from a clean clone; SIGNOFF FAIL (gatesim, final reset run, a testbench limit), then sign-off at 02ddc6c with it pending: SIGNOFF OPEN
      - +13.45 at SS, sign-off
      - 0
      - +7.26 at FF, sign-off

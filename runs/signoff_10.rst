@@ -50,4 +50,14 @@ The machine ran the flow about two and a half times slower than the one of run s
 it: synthesis to global route 52 minutes (21 before), detailed route 84 (32), the ECO 116, and sign-off 43.
 ``make signoff`` took 329 minutes in all.
 
-Sign-off was run again on that build at 02ddc6c, with the pending row (next section).
+Sign-off was then run again on that build, in a clone at 02ddc6c with the pending row
+(``signoff run signoff/snowstorm_che.toml --record -j 10``, 34 minutes). It gave **SIGNOFF OPEN** (28 passed;
+open: gatesim; not applicable: frozen, antenna, levels, faults, record), with the same failure from the same
+starting state, and wrote ``runs/signoff.csv`` byte for byte as before (``runs/excerpts/signoff_10_verdict.txt``)::
+
+    OPEN  gatesim      23 of 24 items passed, 1381 s
+    SIGNOFF OPEN snowstorm_che (not signed off): 28 passed; open: gatesim; not applicable: frozen, antenna,
+      levels, faults, record
+
+A release run on signoff_10's build at 1b90c3b was stopped after 30 minutes, since the same failure would fail
+it, before the pending row was written.

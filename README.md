@@ -37,7 +37,7 @@ edge that releases the first reset and still checks that the ports stay quiet fo
 the netlist the reset flops are on a scan chain and shift, so the ports are undefined there, as the integration
 notes state. That check misstates the requirement, so the item stands in `tb/pending` with its reason, and the
 design was not changed for it. With that row, sign-off on the same build at 02ddc6c (the second part of run
-signoff_10) gave the verdict given in `runs/signoff_10.rst`. No release is made from main while the row stands.
+signoff_10) gave **SIGNOFF OPEN** (28 passed; open: gatesim). No release is made from main while the row stands.
 
 ## Release
 
