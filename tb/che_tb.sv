@@ -677,8 +677,8 @@ module che_tb;
         end
       end
 
-      // Quiet ports in reset
-      if (quiet_window) begin
+      // Quiet ports in reset, outside a scan shift, where the reset flops shift too
+      if (quiet_window && !shift_window) begin
         if (s_ready) begin
           fail($sformatf("s_axis_tready high %0d edges after core_rst_n was sampled low at edge %0d", cycle - low_edge, low_edge));
         end
