@@ -255,8 +255,7 @@ Tap groups g            Cycles a read  Reads left at the permit  Permit figure  
 4                       8              12                        29               5
 ======================  =============  ========================  ===============  =============
 
-The tap groups of each bundle size follow from COMBINE_TAPS, and a dash marks a size at which no beat can wait
-for that rule:
+The tap groups of each bundle size follow from COMBINE_TAPS:
 
 =============  =====================================  ==========================================
 COMBINE_TAPS   Permit figure, n = 1 to 7              Bank figure, holding bundle of n = 6 to 8
@@ -268,14 +267,14 @@ COMBINE_TAPS   Permit figure, n = 1 to 7              Bank figure, holding bundl
 6              112, 112, 112, 112, 112, 112, 57       11, 7, 7
 =============  =====================================  ==========================================
 
-An 8-slot bundle holds every bank, so no beat can wait for the close permit during its drain. A slot start can
-wait for a held bank only when the holding bundle has 6 to 8 slots. Before that bundle's permit rises, at most two
-new slots can take a bank (one that completes while the open bundle has no complete slot, and one whose 256th beat
-waits for the permit), and the third can start only once the permit holds, with at most 100 cycles of reads
-left. A later slot cannot start before the last read, so the slot that wraps onto the holding bundle's first bank
-must be at most the third new one. For a 6-slot bundle this takes slots sent back to back, with the wrapping
-slot's first beat offered as soon as the previous slot's 256th beat is taken. A malformed slot and a one-beat slot
-with ``tlast`` do not move the ring.
+An 8-slot bundle holds every bank, so no beat can wait for the close permit during its drain. With
+``m_axis_tready`` high as above, a slot start can wait for a held bank only when the holding bundle has 6 to 8
+slots. Before that bundle's permit rises, at most two new slots can take a bank (one that completes while the open
+bundle has no complete slot, and one whose 256th beat waits for the permit), and the third can start only once the
+permit holds, with at most 100 cycles of reads left. A later slot cannot start before the last read, so the slot
+that wraps onto the holding bundle's first bank must be at most the third new one. For a 6-slot bundle this takes
+slots sent back to back, with the wrapping slot's first beat offered as soon as the previous slot's 256th beat is
+taken. A malformed slot and a one-beat slot with ``tlast`` do not move the ring.
 
 The figures come from ``make permit-figures``, which runs the RTL at every accepted COMBINE_TAPS and compares the
 measured table with ``tests/cases/permit_figures.txt``.
