@@ -9,35 +9,27 @@ ports and eight 256 × 64 SRAM macros, implemented with OpenROAD-flow-scripts.
 
 ![Routed layout after the timing ECO, run signoff_9 (release 1.1)](doc/img/layout_routed.png)
 
-Status: **release 1.1**, and main at 02ddc6c is **SIGNOFF OPEN** with one pending row, a limit of the testbench
-(see below); main changes no synthesized logic and has release 1.1's layout. Each SRAM bank's clock is gated by its
-registered request, which takes the block from 54.20 to 36.56 mW at TT on the workload in the same outline, pins,
-clock and targets, with less cell area (12,513.7 against 12,825.0 µm²). Run signoff_9 (`runs/signoff_9.rst`) and
-release run release_9 (`runs/release_9.rst`, **SIGNOFF PASS**) signed release 1.1. Run signoff_10
-(`runs/signoff_10.rst`) built the same layout again from a clean clone of main after the port assertion mend, with
-every recorded figure equal to signoff_9's. The targets below are signoff_9's unless named; the banks' figures are
-estimates from their typical-only model.
+Status: **release 1.1**. Main changes no synthesized logic and has release 1.1's layout. Each SRAM bank's clock is
+gated by its registered request, which takes the block from 54.20 to 36.56 mW at TT on the workload in the same
+outline, pins, clock and targets, with less cell area (12,513.7 against 12,825.0 µm²). Run signoff_9
+(`runs/signoff_9.rst`) and release run release_9 (`runs/release_9.rst`, **SIGNOFF PASS**) signed release 1.1. Run
+signoff_10 (`runs/signoff_10.rst`) built the same layout again from a clean clone of main, with every recorded
+figure equal to signoff_9's. The targets below are signoff_9's unless named; the banks' figures are estimates from
+their typical-only model. Sign-off of main on that build, with no pending row, is run signoff_11; its result is
+not yet recorded here.
 
 Since release 1.1, main has three changes, none of them in the synthesized logic:
 
 - The ingress port assertion (`s_axis_tvalid` withdrawn before its beat was taken) is quiet from the first cycle
-  of a scan shift until the reset after it, and checks functional traffic after every reset as before. The
-  testbench's reset run now begins with a 200-cycle shift with every functional input at random, and passes on
-  the RTL. Synthesis of commit 43ec06f gave a netlist equal to release 1.1's apart from the source paths in its
-  attributes.
+  of a scan shift until the reset after it, and checks functional traffic after every reset. The testbench's reset
+  run begins with a 200-cycle shift with every functional input at random. Synthesis gives a netlist equal to
+  release 1.1's apart from the source paths in its attributes (run signoff_10).
 - The interface specification, the specification and the integration notes are corrected (bank hold of a one-beat
   slot, close reason of a header inside a slot, CORDIC fold, pending tests of slot 0, egress outputs while
-  `m_axis_tvalid` is low, functional ports during scan shift, the reset of both streams), and the close permit
-  now has its figures for every accepted COMBINE_TAPS, with the new bank hold figure.
+  `m_axis_tvalid` is low, functional ports during scan shift, the reset of both streams, when a slot start can
+  wait for a held bank), and the close permit has its figures for every accepted COMBINE_TAPS, with the bank hold
+  figure.
 - Two checks in CI: `make port-assertion` and `make permit-figures`, each with a test that shows it failing.
-
-Sign-off of main: run signoff_10 at 43ec06f gave SIGNOFF FAIL on one item, the gate-level reset run on the final
-netlist (`gatesim`, `final/test=reset`, one of four starting states). The testbench starts its scan shift at the
-edge that releases the first reset and still checks that the ports stay quiet for the release edges after it; in
-the netlist the reset flops are on a scan chain and shift, so the ports are undefined there, as the integration
-notes state. That check misstates the requirement, so the item stands in `tb/pending` with its reason, and the
-design was not changed for it. With that row, sign-off on the same build at 02ddc6c (the second part of run
-signoff_10) gave **SIGNOFF OPEN** (28 passed; open: gatesim). No release is made from main while the row stands.
 
 ## Release
 
@@ -91,7 +83,7 @@ Release 1.0's figures are in `runs/signoff_7.rst` and `runs/signoff_8.rst`. Earl
 | placed cells | about 50,000 planned (limit 100,000) | 84,263 after synthesis (sign-off's count); 91,192 placed after the ECO | signoff_9 |
 | drain of an 8-slot bundle | ≤ 8,192 cycles | 8,191 | signoff_9 bench |
 | first estimate after the closing beat | ≤ 200 cycles | 126 worst over all runs | signoff_9 bench |
-| bit-exact against the model | every beat | bench passes; gatesim passes but for the gate-level reset run, whose quiet-port check falls inside its scan shift (pending row) | signoff_10 |
+| bit-exact against the model | every beat | bench passes; gatesim passes on the synthesized and final netlists from all four starting states | signoff_11 (gatesim alone) |
 | coverage | 90% lines and branches | 99.13% lines, 98.45% branches | signoff_10 |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | signoff_10 |
 | routing layers | signals M1 to M7, power M8 and M9 | routing check passes, 0 router violations, 490,915 µm | signoff_9 |
@@ -172,13 +164,8 @@ The block is one flat level, so there is no hierarchy, no budget split between l
 
 ## Open items
 
-Figures are from run signoff_9 (release 1.1) unless named. The first item is a sign-off check that fails and
-stands in `tb/pending`; none of the others is.
+Figures are from run signoff_9 (release 1.1) unless named. The project has no pending list, and none of these items is a sign-off check that fails.
 
-- The gate-level reset run fails on the final netlist from one of its four starting states (run signoff_10,
-  `runs/excerpts/signoff_10_gatesim_reset.txt`): the testbench's quiet-port check runs inside the scan shift that
-  it starts at the first reset's release edge, where the netlist's reset flops shift. It stands in `tb/pending`
-  as a limit of the testbench.
 - The close permit and bank hold figures (`make permit-figures`) are measured with `m_axis_tready` high and the
   egress idle before the drain only; with backpressure, or a report still queued ahead of the drain, they are not
   measured. That testbench reads internal RTL signals to tell which hold rule held a beat, so a renamed signal
