@@ -264,3 +264,21 @@ of routing tiles over capacity before the clock tree, and the global router's ov
      - as signoff_9
      - 0 router, DRC pass
      - every recorded figure equal to signoff_9's
+   * - :doc:`signoff_11`
+     - 84,263 (sign-off's count)
+     - sign-off of commit 9964797 (corrected testbench, no pending row) on signoff_10's build: SIGNOFF PASS
+     - +13.45 at SS, sign-off
+     - 0
+     - +7.26 at FF, sign-off
+     - as signoff_9
+     - DRC pass
+     - 29 checks passed, none open; every recorded figure equal to signoff_9's
+   * - :doc:`release_11`
+     - 84,263 (sign-off's count)
+     - ``signoff run --release`` on signoff_10's build at commit 9964797 (release 1.1.1): SIGNOFF PASS
+     - +13.45 at SS, sign-off
+     - 0
+     - +7.26 at FF, sign-off
+     - as signoff_9
+     - DRC pass
+     - 30 checks passed, rebuilt 7 of 7, goals 5 of 5, record 16 of 16, none open

@@ -9,16 +9,17 @@ ports and eight 256 × 64 SRAM macros, implemented with OpenROAD-flow-scripts.
 
 ![Routed layout after the timing ECO, run signoff_9 (release 1.1)](doc/img/layout_routed.png)
 
-Status: **release 1.1**. Main changes no synthesized logic and has release 1.1's layout. Each SRAM bank's clock is
-gated by its registered request, which takes the block from 54.20 to 36.56 mW at TT on the workload in the same
-outline, pins, clock and targets, with less cell area (12,513.7 against 12,825.0 µm²). Run signoff_9
-(`runs/signoff_9.rst`) and release run release_9 (`runs/release_9.rst`, **SIGNOFF PASS**) signed release 1.1. Run
-signoff_10 (`runs/signoff_10.rst`) built the same layout again from a clean clone of main, with every recorded
-figure equal to signoff_9's. The targets below are signoff_9's unless named; the banks' figures are estimates from
-their typical-only model. Sign-off of main on that build, with no pending row, is run signoff_11; its result is
-not yet recorded here.
+Status: **release 1.1.1** (commit 9964797), signed off by run signoff_11 (`runs/signoff_11.rst`, **SIGNOFF
+PASS**) and release run release_11 (`runs/release_11.rst`, **SIGNOFF PASS**: 30 passed, none open). It has
+release 1.1's layout and views. Each SRAM bank's clock is gated by its registered request, which takes the block
+from 54.20 to 36.56 mW at TT on the workload in the same outline, pins, clock and targets, with less cell area
+(12,513.7 against 12,825.0 µm²). Run signoff_9 (`runs/signoff_9.rst`) built that layout for release 1.1, and run
+signoff_10 (`runs/signoff_10.rst`) built it again from a clean clone of main, with every recorded figure equal to
+signoff_9's; runs signoff_11 and release_11 judged commit 9964797 on signoff_10's build and recorded the same
+figures. The targets below are signoff_9's unless named; the banks' figures are estimates from their typical-only
+model.
 
-Since release 1.1, main has three changes, none of them in the synthesized logic:
+Release 1.1.1 has three changes since release 1.1, none of them in the synthesized logic:
 
 - The ingress port assertion (`s_axis_tvalid` withdrawn before its beat was taken) is quiet from the first cycle
   of a scan shift until the reset after it, and checks functional traffic after every reset. The testbench's reset
@@ -32,6 +33,10 @@ Since release 1.1, main has three changes, none of them in the synthesized logic
 - Two checks in CI: `make port-assertion` and `make permit-figures`, each with a test that shows it failing.
 
 ## Release
+
+Release 1.1.1 is commit 9964797, signed by run signoff_11 and release run release_11, which gave **SIGNOFF PASS**
+on signoff_10's build at that commit (30 passed, rebuilt 7 of 7, goals 5 of 5, record 16 of 16, none open). Its
+layout, views (`views/`) and figures are release 1.1's; its changes are listed above.
 
 Release 1.1 is commit cc85a36, signed by run signoff_9 and release run release_9, which gave **SIGNOFF PASS** on
 signoff_9's build at that commit (30 passed, rebuilt 7 of 7, goals 5 of 5, none open; `runs/release_9.rst`); its
@@ -68,7 +73,8 @@ Release 1.0 is commit d969ba1 (views from signoff_6 committed, no pending row). 
 
 ## Targets and results
 
-Rows name their run: signoff_9 (`runs/signoff_9.rst`, release 1.1) and place_3 (the frozen RTL, commit c544079).
+Rows name their run: signoff_9 (`runs/signoff_9.rst`, release 1.1), signoff_11 (`runs/signoff_11.rst`, release
+1.1.1, on the same layout) and place_3 (the frozen RTL, commit c544079).
 Release 1.0's figures are in `runs/signoff_7.rst` and `runs/signoff_8.rst`. Earlier runs are in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
@@ -83,9 +89,9 @@ Release 1.0's figures are in `runs/signoff_7.rst` and `runs/signoff_8.rst`. Earl
 | placed cells | about 50,000 planned (limit 100,000) | 84,263 after synthesis (sign-off's count); 91,192 placed after the ECO | signoff_9 |
 | drain of an 8-slot bundle | ≤ 8,192 cycles | 8,191 | signoff_9 bench |
 | first estimate after the closing beat | ≤ 200 cycles | 126 worst over all runs | signoff_9 bench |
-| bit-exact against the model | every beat | bench passes; gatesim passes on the synthesized and final netlists from all four starting states | signoff_11 (gatesim alone) |
-| coverage | 90% lines and branches | 99.13% lines, 98.45% branches | signoff_10 |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | signoff_10 |
+| bit-exact against the model | every beat | bench passes; gatesim passes on the synthesized and final netlists from all four starting states | signoff_11 |
+| coverage | 90% lines and branches | 99.13% lines, 98.45% branches | signoff_11 |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | signoff_11 |
 | routing layers | signals M1 to M7, power M8 and M9 | routing check passes, 0 router violations, 490,915 µm | signoff_9 |
 | DRC and LVS | clean | both pass (the deck runs on a sample of windows) | signoff_9 |
 | congestion over the combining network | zero overflow, ≤ 85% per layer | overflow 0, at most 23.6% (M2) at global route | signoff_9 |
@@ -109,7 +115,7 @@ two taps would save about 8,000 cells but double the drain to 16,384 cycles, abo
 
 The test command is `make ci`. It runs the reference model's unit tests, the sign-off command's lock, design, bench,
 coverage and mutants checks, the port assertion and permit figure checks with their failure tests, the flow through global placement with its placement gate, the floorplan check and its
-failure demonstration, and `signoff run --early` on the placed database. With an empty HOME it took 37.1 minutes on 6 threads at commit 5a287b0 with the machine otherwise idle, 40.8 at 1b90c3b and 35.2 at 107f29f beside a running detailed route, on this session's machine, which ran the flow about two and a half times slower than earlier ones; 19.4 minutes at commit ff33a79 (release 1.1), 21.0 at 8a72b8b (beside a running detailed route), 20.1 on 8 threads at cfa4c3b, 16.5 at a440ca2 and 14.8 at f08ee9e,
+failure demonstration, and `signoff run --early` on the placed database. With an empty HOME it took 38.4 minutes on 6 threads at commit 9964797 beside a sign-off run, 37.1 at commit 5a287b0 with the machine otherwise idle, 40.8 at 1b90c3b and 35.2 at 107f29f beside a running detailed route, on the machine of runs signoff_10 and signoff_11, which ran the flow about two and a half times slower than earlier ones; 19.4 minutes at commit ff33a79 (release 1.1), 21.0 at 8a72b8b (beside a running detailed route), 20.1 on 8 threads at cfa4c3b, 16.5 at a440ca2 and 14.8 at f08ee9e,
 and 18.0 minutes on 5 threads at 602460f.
 
 | Target | What it does |
@@ -126,7 +132,7 @@ and 18.0 minutes on 5 threads at 602460f.
 | `make eco`, `make gds` | the ECOs on the filled database, under `build/flow/results/asap7/snowstorm_che/eco`: names (`flow/eco_names.tcl`), then timing (`flow/eco_timing.tcl`: slew, clock slew, setup and hold repair with OpenRCX parasitics, then every signal net routed again, with V1 keep-outs around the clock gates' V1 shapes), then the final report and the GDS |
 | `make check-congestion`, `make test-check-congestion` | overflow and track use over the combining network, and its failure on a lowered limit |
 | `make own-checks`, `make test-own-checks` | scan shift simulation, four-state run, SLVT share and the floorplan check on the final database, and their failures on faulty inputs |
-| `make signoff` | the flow to GDS with the ECOs, the hand-off views, the full `signoff` run with `--record`, then the views' check, the congestion check, and the own checks and their failure tests; 133 minutes on 8 threads from a clean checkout (run signoff_7), 329 on this session's slower machine beside two CI runs (run signoff_10) |
+| `make signoff` | the flow to GDS with the ECOs, the hand-off views, the full `signoff` run with `--record`, then the views' check, the congestion check, and the own checks and their failure tests; 133 minutes on 8 threads from a clean checkout (run signoff_7), 329 on a slower machine beside two CI runs (run signoff_10) |
 | `make views` | `make views-build`, then `make check-views` and `make test-check-views`, which compare with sign-off's timing reports of the same build |
 | `make views-build` | the hand-off views in `build/views`: GDS, LEF, Liberty at SS and FF (one session per corner), netlist, SPEF, and plain SDC for each mode and corner (one session each; see `doc/integration.rst`) |
 | `make check-views`, `make test-check-views` | the LEF and Liberty read as the SoC reads them, in a fresh session per corner; each hand-off SDC read in a plain STA session per mode and corner without the sign-off installation, its worst setup and hold slack within 1 ps of sign-off's; and the check's failure on a moved pin, on a view of the wrong corner, on an SDC that sources an outside file and on one with a wrong clock period |
