@@ -115,7 +115,7 @@ two taps would save about 8,000 cells but double the drain to 16,384 cycles, abo
 
 The test command is `make ci`. It runs the reference model's unit tests, the sign-off command's lock, design, bench,
 coverage and mutants checks, the port assertion and permit figure checks with their failure tests, the flow through global placement with its placement gate, the floorplan check and its
-failure demonstration, and `signoff run --early` on the placed database. With an empty HOME it took 38.4 minutes on 6 threads at commit 9964797 beside a sign-off run, 37.1 at commit 5a287b0 with the machine otherwise idle, 40.8 at 1b90c3b and 35.2 at 107f29f beside a running detailed route, on the machine of runs signoff_10 and signoff_11, which ran the flow about two and a half times slower than earlier ones; 19.4 minutes at commit ff33a79 (release 1.1), 21.0 at 8a72b8b (beside a running detailed route), 20.1 on 8 threads at cfa4c3b, 16.5 at a440ca2 and 14.8 at f08ee9e,
+failure demonstration, and `signoff run --early` on the placed database. With an empty HOME it took 31.4 minutes on 6 threads at commit 109a171 with the machine otherwise idle, 38.4 at 9964797 beside a sign-off run, 37.1 at commit 5a287b0 with the machine otherwise idle, 40.8 at 1b90c3b and 35.2 at 107f29f beside a running detailed route, on the machine of runs signoff_10 and signoff_11, which ran the flow about two and a half times slower than earlier ones; 19.4 minutes at commit ff33a79 (release 1.1), 21.0 at 8a72b8b (beside a running detailed route), 20.1 on 8 threads at cfa4c3b, 16.5 at a440ca2 and 14.8 at f08ee9e,
 and 18.0 minutes on 5 threads at 602460f.
 
 | Target | What it does |
